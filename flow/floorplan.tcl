@@ -66,6 +66,20 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 # The bond pad carries each port's only pin, because the router refuses a port with two.
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
+# place_bondpad puts each port pin on TopMetal2. The bond pad carries the same 70 um square on
+# Metal2 to Metal5 as well, so a signal pin is moved to Metal5 and no signal net has a shape
+# above it. Supply pins stay on TopMetal2, where the drop analysis feeds the grid.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+      odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbBox_destroy $box
+    }
+  }
+}
 remove_io_rows
 
 # MACROS
