@@ -66,6 +66,14 @@ set tree_buffer_distance 400.0
 set tree_cluster_size 8
 set tree_cluster_diameter 100.0
 set hold_margin 0.03
+# Gates with more registers than this behind them take the clock this many trunk stages ahead.
+set large_gate_sinks 64
+set large_gate_lead 3
+# Early branches are delayed until every register lies within the window below the latest.
+set skew_buffer sg13g2_buf_8
+set skew_window 0.45
+set skew_step 0.12
+set skew_rounds 6
 
 # ROUTING
 set signal_layers {Metal2 Metal5}

@@ -91,10 +91,12 @@ proc clock_nets {net} {
 # sinks, on buf_16 stages at most trunk_step apart. The first stage sits beside the gate,
 # whose own drive is weak. Every trunk gets the same number of stages, so the trunks match
 # in delay whatever their length.
+# A buffer's output net takes its name with _net added, since a netlist may not give a net and
+# a cell the same name.
 proc add_buffer {block master net x y name} {
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -139,8 +141,10 @@ foreach group {0 1 2 3} {
   set net [[$gate($group) findITerm GCLK] getNet]
   lassign $tap($group) tap_x tap_y
   set rise [expr {abs($tap_y - $root_y)}]
+  set trunk_nets {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set before $net
+    lappend trunk_nets $net
     set distance [expr {$length($group) * ($stage - 1) / ($stages - 1)}]
     if {$distance <= $rise} {
       set point [list $channel_x [expr {$root_y + $distance * ($tap_y > $root_y ? 1 : -1)}]]
@@ -151,22 +155,29 @@ foreach group {0 1 2 3} {
     set net [add_buffer $block $trunk_master $net {*}$point clock_trunk${group}_$stage]
   }
 
-  # Functional clock gates drive trees of their own, so they take the clock one stage ahead
-  # of the tap, on a net of their own, to land their registers with the rest.
-  set gate_loads [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
-  }]
-  if {[llength $gate_loads]} {
-    set early [odb::dbNet_create $block clock_gates$group]
+  # Functional clock gates drive trees of their own, so they take the clock ahead of the tap,
+  # on a net of their own, to land their registers with the rest. A gate with a large branch
+  # has a deeper tree below it and takes the clock further up the trunk.
+  set small_gates {}
+  set large_gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [clock_nets [[[$iterm getInst] findITerm GCLK] getNet]] nets sinks
+    if {[llength $sinks] > $large_gate_sinks} { lappend large_gates $iterm } else { lappend small_gates $iterm }
+  }
+  foreach kind {small large} lead [list 1 $large_gate_lead] {
+    set gate_loads [set ${kind}_gates]
+    if {![llength $gate_loads]} continue
+    set early [odb::dbNet_create $block clock_gates${group}_$kind]
     $early setSigType CLOCK
     foreach iterm $gate_loads {
       $iterm disconnect
       $iterm connect $early
     }
-    set buffer [odb::dbInst_create $block $trunk_master clock_gates${group}_driver]
-    [$buffer findITerm A] connect $before
+    set buffer [odb::dbInst_create $block $trunk_master clock_gates${group}_${kind}_driver]
+    [$buffer findITerm A] connect [lindex $trunk_nets end-[expr {$lead - 1}]]
     [$buffer findITerm X] connect $early
-    $buffer setLocation [dbu [lindex $point 0]] [dbu [expr {[lindex $point 1] + 4.0}]]
+    $buffer setLocation [dbu [lindex $point 0]] [dbu [expr {[lindex $point 1] + ($kind eq "small" ? 4.0 : 8.0)}]]
     $buffer setPlacementStatus PLACED
     lassign [clock_nets $early] nets sinks
     lappend clock_net_list {*}$nets
@@ -215,6 +226,125 @@ detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# The tree builder leaves wires of up to 0.4 pF between its upper levels and the leaf buffers
+# where a group's registers lie far apart, which cost up to 1.3 ns. Those wires are buffered.
+repair_clock_nets
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# SKEW
+# The tree builder balances each net's own tree, but not the branches of one group against each
+# other. Each round finds the highest clock nets whose registers all lie below the window under
+# the latest register, with room above them for one more stage, and puts a buffer at their head.
+proc register_arrivals {} {
+  global arrival_of
+  array unset arrival_of
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} { set arrival_of([get_full_name $pin]) $arrival }
+  }
+}
+
+proc clock_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ([$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]])} { return "" }
+  set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} { return "" }
+  return [$output getNet]
+}
+
+# Nets below the group gates, each with the net above it.
+proc branch_nets {net parent} {
+  global parent_of
+  set parent_of([$net getName]) $parent
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set below [clock_output [$iterm getInst]]
+    if {$below ne ""} { lappend nets {*}[branch_nets $below $net] }
+  }
+  return $nets
+}
+
+proc branch_span {net} {
+  global arrival_of span_of
+  set name [$net getName]
+  if {[info exists span_of($name)]} { return $span_of($name) }
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set below [clock_output $inst]
+    if {$below ne ""} {
+      lassign [branch_span $below] below_low below_high
+    } else {
+      set pin [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![info exists arrival_of($pin)]} continue
+      set below_low $arrival_of($pin)
+      set below_high $arrival_of($pin)
+    }
+    set low [expr {min($low, $below_low)}]
+    set high [expr {max($high, $below_high)}]
+  }
+  set span_of($name) [list $low $high]
+  return $span_of($name)
+}
+
+set skew_master [[ord::get_db] findMaster $skew_buffer]
+set added 0
+for {set round 1} {$round <= $skew_rounds} {incr round} {
+  register_arrivals
+  array unset span_of
+  set latest [lindex [lsort -real [lmap {pin value} [array get arrival_of] { set value }]] end]
+  set floor [expr {$latest - $skew_window}]
+  array unset parent_of
+  set nets {}
+  foreach group {0 1 2 3} { lappend nets {*}[branch_nets [[$gate($group) findITerm GCLK] getNet] ""] }
+  # Only the head of an early branch takes a buffer, not every net below it.
+  set heads {}
+  foreach net $nets {
+    lassign [branch_span $net] low high
+    if {$low >= $floor || $high + $skew_step > $latest} continue
+    set parent $parent_of([$net getName])
+    if {$parent ne ""} {
+      lassign [branch_span $parent] parent_low parent_high
+      if {$parent_low < $floor && $parent_high + $skew_step <= $latest} continue
+    }
+    lappend heads $net
+  }
+  if {![llength $heads]} break
+  foreach net $heads {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set buffer [odb::dbInst_create $block $skew_master clock_skew_[incr added]]
+    set output [odb::dbNet_create $block clock_skew_${added}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: skew round %d, latest %.2f ns, %d early branches delayed" $round $latest [llength $heads]]
+}
+register_arrivals
+set arrivals [lsort -real [lmap {pin value} [array get arrival_of] { set value }]]
+puts [format "cts: register clock arrivals %.2f to %.2f ns after %d skew buffers" [lindex $arrivals 0] [lindex $arrivals end] $added]
+
 proc median_latency {pins} {
   set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -231,6 +361,7 @@ while {[set gap [expr {$group_latency - [median_latency $root_pins]}]] > 0.05 &&
   estimate_parasitics -placement
 }
 puts [format "cts: root branch at %.2f ns after %d more stages, group median %.2f ns" [median_latency $root_pins] $extra $group_latency]
+
 detailed_placement
 estimate_parasitics -placement
 report_figures $build/cts/tree.rpt
