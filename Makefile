@@ -12,7 +12,7 @@ export BUILD RTL
 FLOW := flow/config.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn scan place cts grt drt final gds check-floorplan picture FORCE
+.PHONY: synth floorplan pdn scan place cts grt drt eco final gds check-floorplan picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -22,6 +22,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 grt: $(BUILD)/grt/$(DESIGN).odb
 drt: $(BUILD)/drt/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -50,7 +51,9 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb flow/grt.tcl flow/timing.tcl
 	$(stamp)
 $(BUILD)/drt/inputs.sha: $(BUILD)/grt/$(DESIGN).odb flow/drt.tcl $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/final/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/final.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/eco.tcl flow/eco_mode.tcl flow/eco_cells.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+	$(stamp)
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb flow/gds.tcl flow/stream.py flow/fill.py $(FLOW) FORCE
 	$(stamp)
@@ -80,6 +83,16 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha
 $(BUILD)/drt/$(DESIGN).odb: $(BUILD)/drt/inputs.sha
 	$(OPENROAD) -exit flow/drt.tcl 2>&1 | tee $(BUILD)/drt/drt.log > /dev/null
 
+# The test modes are repaired first, each in a session of its own, and the functional mode last,
+# which also routes every changed net.
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/drt/$(DESIGN).odb ECO_OUTPUT=$(BUILD)/eco/shift.odb \
+	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco/shift.log > /dev/null
+	ECO_MODE=capture ECO_INPUT=$(BUILD)/eco/shift.odb ECO_OUTPUT=$(BUILD)/eco/capture.odb \
+	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco/capture.log > /dev/null
+	ECO_INPUT=$(BUILD)/eco/capture.odb \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log > /dev/null
+
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log > /dev/null
 
@@ -97,6 +110,33 @@ picture: $(BUILD)/place/$(DESIGN).png
 
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log > /dev/null
+
+# LAYOUT FIGURES
+# Skew, insertion, hold-buffer area, utilization, chain balance and the serial clocks' pad-to-pad
+# delay, which the sign-off command does not measure.
+.PHONY: check-layout check-layout-selftest signoff
+check-layout: $(BUILD)/final/$(DESIGN).odb
+	$(OPENROAD) -exit scripts/check_layout.tcl 2>&1 | tee $(BUILD)/final/check_layout.log
+
+# The layout check must fail on the placed database, which has no clock tree, and on a copy
+# with one chain opened.
+check-layout-selftest: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
+	scripts/check_layout_selftest.sh
+
+# NETLIST SIMULATIONS
+# Scan shift through every chain, BIST and a four-state reset on the final netlist, in Icarus 13.
+.PHONY: check-netlist check-netlist-selftest
+check-netlist: $(BUILD)/final/$(DESIGN).odb
+	scripts/netlist_checks.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/netsim all
+
+# Each bad case in tests/cases/netlist_* must fail with its expected message.
+check-netlist-selftest: $(BUILD)/final/$(DESIGN).odb
+	scripts/netlist_checks.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/netsim_selftest selftest
+
+# SIGN-OFF
+# The layout to GDS, the sign-off command on both workloads and the project's own checks.
+signoff:
+	BUILD=$(BUILD) scripts/signoff.sh
 
 # CI
 # Everything a landing must pass: sign-off's function checks, the unit benches, the flow
