@@ -262,7 +262,7 @@ BIST at the ports
 
 #. Hold ``bist_en`` high and ``test_mode`` low, and pulse ``rst_n``.
    ``bist_en`` is sampled at the release and changes nothing later.
-#. From the release ``fault_n`` is low, every PWM output is low, ``host_ready`` stays low and no serial frame starts.
+#. ``fault_n`` stays at its reset value 1 for the first four core edges after the release, while the core reset passes its synchronizer and hold stages, and is low from the fifth edge until ``rst_n``. Every PWM output is low, ``host_ready`` stays low and no serial frame starts.
 #. The March C- sequence (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) runs on all six macros in parallel, one operation per cycle, in 10,240 operation cycles, with one cycle of every enable low on each side of the change of ``A_BIST_EN``.
 #. ``bist_done`` rises once the last read is compared, at the 10,250th core edge after ``rst_n`` rises (the 10,251st when the first edge misses recovery), and holds until ``rst_n``. ``bist_fail`` rises within a few cycles of the first mismatching read and holds until ``rst_n``.
 #. Pulse ``rst_n`` with ``bist_en`` low before functional use. The ring contents are lost.
