@@ -39,8 +39,8 @@ ranking_self_test() {
 mkdir -p "$build/signoff"
 
 # FUNCTION
-step "sign-off: lock, design, bench, mutants" signoff_run "$build/signoff/ci_function" -j 8 \
-  --only lock,design,bench,mutants
+step "sign-off: lock, design, bench, coverage, mutants" signoff_run "$build/signoff/ci_function" -j 8 \
+  --only lock,design,bench,coverage,mutants
 step "unit testbenches" scripts/unit_tests.sh
 step "shift pattern ranking" ranking_self_test
 
