@@ -24,7 +24,13 @@ report_figures $build/eco/func_before.rpt
 # REPAIR
 # Slew and load first, then setup against the slow corner and hold against the fast one. The
 # held registers are freed for repair_design, as in placement.
+# The resizer reports every changed net to the global router, which must be started first,
+# or a pin swap ends in a crash (addDirtyNet).
 set masters_before [cell_masters $block]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
 unset_case_analysis [get_pins $held_registers]
 repair_design -slew_margin 15 -cap_margin 15
 read_sdc constraints/lydney_mc_func.sdc
@@ -37,8 +43,9 @@ legalize_new_cells $block $masters_before
 
 # ROUTE AGAIN
 # The detailed router cannot take up a few changed nets on a routed database: it routed every
-# net from the new guides over the old wires and stalled at 700,000 violations. So the whole
-# design is routed again from a fresh global route with the settings of the route stage.
+# net from the new guides over the old wires and stalled at 700,000 violations. So the global
+# route is brought up to date and every signal wire is removed before detailed routing.
+global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -49,10 +56,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $destroyed nets removed"
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $build/eco/congestion.rpt -verbose
 
 # DETAILED ROUTE
 set route_args [list -output_drc $build/eco/violations.rpt -drc_report_iter_step 5 -verbose 1]

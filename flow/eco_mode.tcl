@@ -22,7 +22,14 @@ report_figures $build/eco/${mode}_before.rpt
 # REPAIR
 # Each test mode is repaired with its own constraints, in a session of its own, because the
 # modes define different clocks on the same pins.
+# The resizer reports every changed net to the global router, which must be started first,
+# or a pin swap ends in a crash (addDirtyNet).
 set masters_before [cell_masters $block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 report_figures $build/eco/${mode}_after.rpt
