@@ -47,11 +47,11 @@ $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb flow/place.tcl $(SDC) $(F
 	$(stamp)
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb flow/grt.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb flow/grt.tcl flow/grt_mode.tcl flow/eco_cells.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/drt/inputs.sha: $(BUILD)/grt/$(DESIGN).odb flow/drt.tcl $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/eco.tcl flow/eco_mode.tcl flow/eco_cells.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/eco.tcl flow/eco_cells.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
@@ -77,21 +77,20 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -exit flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log > /dev/null
 
+# The functional mode is repaired first, then each test mode in a session of its own, the last
+# of which repairs the antennas.
 $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha
 	$(OPENROAD) -exit flow/grt.tcl 2>&1 | tee $(BUILD)/grt/grt.log > /dev/null
+	GRT_MODE=shift GRT_INPUT=$(BUILD)/grt/func.odb GRT_OUTPUT=$(BUILD)/grt/shift.odb \
+	  $(OPENROAD) -exit flow/grt_mode.tcl 2>&1 | tee $(BUILD)/grt/shift.log > /dev/null
+	GRT_MODE=capture GRT_INPUT=$(BUILD)/grt/shift.odb GRT_OUTPUT=$(BUILD)/grt/$(DESIGN).odb GRT_LAST=1 \
+	  $(OPENROAD) -exit flow/grt_mode.tcl 2>&1 | tee $(BUILD)/grt/capture.log > /dev/null
 
 $(BUILD)/drt/$(DESIGN).odb: $(BUILD)/drt/inputs.sha
 	$(OPENROAD) -exit flow/drt.tcl 2>&1 | tee $(BUILD)/drt/drt.log > /dev/null
 
-# The test modes are repaired first, each in a session of its own, and the functional mode last,
-# which also routes every changed net.
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/drt/$(DESIGN).odb ECO_OUTPUT=$(BUILD)/eco/shift.odb \
-	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco/shift.log > /dev/null
-	ECO_MODE=capture ECO_INPUT=$(BUILD)/eco/shift.odb ECO_OUTPUT=$(BUILD)/eco/capture.odb \
-	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco/capture.log > /dev/null
-	ECO_INPUT=$(BUILD)/eco/capture.odb \
-	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log > /dev/null
+	$(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log > /dev/null
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log > /dev/null

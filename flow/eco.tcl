@@ -1,7 +1,7 @@
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 file mkdir $build/eco
-read_db $::env(ECO_INPUT)
+read_db $build/drt/$design.odb
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/eco_cells.tcl
 set ::clock_tree_built 1

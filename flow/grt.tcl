@@ -78,4 +78,4 @@ estimate_parasitics -global_routing
 report_figures $build/grt/figures.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/grt/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/grt/hold.rpt
-write_db $build/grt/$design.odb
+write_db $build/grt/func.odb
