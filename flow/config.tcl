@@ -28,6 +28,9 @@ foreach memory $memories {
 
 # CELL CHOICE
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Repair leaves out the weakest buffer too: strung on fanout trees and long wires it took up to
+# 2.3 ns a stage once the wires were extracted.
+set repair_dont_use [concat $dont_use sg13g2_buf_1]
 
 # FLOORPLAN
 # The core is 4820 sites by 612 rows, and its origin lies on both the site and the row grid.
@@ -66,6 +69,8 @@ set tree_buffer_distance 400.0
 set tree_cluster_size 8
 set tree_cluster_diameter 100.0
 set hold_margin 0.03
+# The ECO routes everything again, which moves hold by a few tens of picoseconds.
+set eco_hold_margin 0.1
 # Gates with more registers than this behind them take the clock this many trunk stages ahead.
 set large_gate_sinks 64
 set large_gate_lead 3

@@ -5,7 +5,7 @@ read_db $build/place/$design.odb
 source [file dirname [info script]]/timing.tcl
 read_sdc constraints/lydney_mc_func.sdc
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
@@ -35,9 +35,10 @@ unset_case_analysis [get_pins $held_registers]
 repair_design -slew_margin 15 -cap_margin 15
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
-# The margin stands for the sign-off's maximum RC, 12% above the extraction rules used here.
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin $hold_margin
+# The margin stands for the sign-off's maximum RC, 12% above the extraction rules used here,
+# and for the new routes of the changed nets, which the repair sees without wires.
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin $eco_hold_margin
 report_figures $build/eco/func_after.rpt
 legalize_new_cells $block $masters_before
 

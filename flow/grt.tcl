@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 

@@ -12,7 +12,7 @@ set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 if {[regexp {not found} $messages]} { error "the functional constraints name objects that do not exist" }
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -]
 
 # Port nets run from a pad straight to the board, so the resizer must leave them alone.
