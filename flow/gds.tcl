@@ -23,14 +23,14 @@ exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/sealring.py \
   -rd width=$die_width -rd height=$die_height \
   -rd input=${stage}_streamed.gds -rd output=${stage}_sealed.gds >@ stdout 2>@ stderr
 
-# ACTIVE FILL
-# The seal ring takes the outer 70 um of the die, outside the bond pads. This runs ahead of the
-# metal fill, whose cells would otherwise count as placed cells.
-exec klayout -zz -r flow/fill.py -rd seal_ring=70.0 \
+# FILL
+# The seal ring takes the outer 70 um of the die, outside the bond pads. Activ and GatPoly go
+# outside the placed cells, metal fill everywhere the rules allow. The kit's script then fills
+# TopMetal1 and TopMetal2 only: its metal squares stand 1.5 to 2 um apart and left logic
+# regions under the 25% window density, and its Activ step ran far too long on this die.
+exec klayout -zz -r flow/fill.py -rd step=activ -rd seal_ring=70.0 \
   -rd input_file=${stage}_sealed.gds -rd output_file=${stage}_active_fill.gds >@ stdout 2>@ stderr
-
-# METAL FILL
-# The kit's Activ and GatPoly step runs far too long on a die of this size, so the Activ fill
-# above takes its place.
-exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/filler.py -rd no_activ \
-  -rd output_file=$stage.gds ${stage}_active_fill.gds >@ stdout 2>@ stderr
+exec klayout -zz -r flow/fill.py -rd step=metal -rd seal_ring=70.0 \
+  -rd input_file=${stage}_active_fill.gds -rd output_file=${stage}_metal_fill.gds >@ stdout 2>@ stderr
+exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/filler.py -rd no_activ -rd no_metal \
+  -rd output_file=$stage.gds ${stage}_metal_fill.gds >@ stdout 2>@ stderr
