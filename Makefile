@@ -105,10 +105,13 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	! PINOUT=tests/cases/pinout_swapped_pads.rst $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_bad_case.log 2>&1
 	grep -q "FAIL  pins/south" $(BUILD)/place/check_bad_case.log
 
-picture: $(BUILD)/place/$(DESIGN).png
+picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
 
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log > /dev/null
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	PICTURE_STAGE=final $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture.log > /dev/null
 
 # LAYOUT FIGURES
 # Skew, insertion, hold-buffer area, utilization, chain balance and the serial clocks' pad-to-pad

@@ -26,12 +26,12 @@ First review
      - The shift phase counter below group gate 0 steps once, closes its own gate and stops. Group 1 then pulses every cycle and the other groups never shift.
      - high
      - The phase controller and gate enables run on an ungated root branch, are reset by ``rst_n``, are not scanned and count in skew and insertion.
-     - ``tests/unit/clock_reset_tb.sv`` (group pulse order in RTL, 45 checks pass at seeds 1 and 2). Owed: scan shift simulation through every chain on the final netlist, and the CI scan-structure check naming these registers
+     - ``tests/unit/clock_reset_tb.sv`` (group pulse order in RTL, 45 checks pass at seeds 1 and 2). ``make check-netlist`` shifts a flush and a random pattern through all eight chains of the final netlist, with the group clocks pulsing once each in order 0 to 3 (passed on the routed netlist of f853d1c, 3,728 shifts per group). ``make check-layout`` traces the chains and names the 13 root-branch registers outside them
    * - R2
      - A 0 shifted into the last stage of a reset synchronizer clears every register on its reset net during shift.
      - high
      - In test mode the synchronizers are bypassed and ``rst_n`` drives the reset nets.
-     - owed: shift simulation on the final netlist with random chain data through the synchronizer stages
+     - ``make check-netlist`` (scan): the random pattern passes through the core, BIST and host reset synchronizer stages, chain 1 positions 585 to 589 and 788 to 789 and chain 7 positions 366 and 370, and arrives bit for bit (routed netlist of f853d1c). Its bad case ``netlist_scan_reset_from_chain`` resets one register from the synchronizer without the bypass and fails
    * - R3
      - ``host_rst_n`` clearing the write pointer from Gray 00111 to 00000 changes three bits at once. The core can compute 27 bytes and pop stale entries, and the decoder's half-built packet frames the next packet wrongly.
      - high
@@ -41,7 +41,7 @@ First review
      - ``bist_en`` rising while the interpolator has ``A_MEN`` set breaks the one-cycle rule around ``A_BIST_EN``. March data then reaches the lanes and the PWM, and host writes are lost while the ring pointer advances.
      - high
      - BIST is entered from reset only, the functional units are idle, ``host_ready`` is low, the PWM is shut down and ``A_BIST_EN`` changes with every enable low a cycle each side.
-     - testbench run ``bist`` (``bist_done`` at edge 10,250), pass. ``tests/unit/mbist_tb.sv`` for the handover rule and the stuck bits, which the ports cannot inject, passes with no fault and with each of its two stuck bits
+     - testbench run ``bist`` (``bist_done`` at edge 10,250), pass. ``tests/unit/mbist_tb.sv`` for the handover rule and the stuck bits, which the ports cannot inject, passes with no fault and with each of its two stuck bits. ``make check-netlist`` (bist) runs the March on the final netlist: ``bist_done`` at edge 10,250 and ``bist_fail`` low (routed netlist of f853d1c), and its bad case with ``A_BIST_DIN[17]`` stuck at 0 fails at edge 3,083
    * - R5
      - The forward pass reads junction j on port A while a backward pass that does not stop early writes j on port B. The macro has no conflict handling and its model hides it.
      - high
@@ -56,12 +56,12 @@ First review
      - In capture, 50% of the period leaves 4.7 ns for ``host_ready`` against 5.04 ns of clock-to-Q and pad delay into 10 pF.
      - medium
      - In capture ``host_ready`` takes the 12 ns clock-pad-to-output-pad rule of the other outputs.
-     - owed: capture-mode timing in the sign-off run
+     - capture mode in the sign-off run: see ``output_setup/capture`` and ``output_hold/capture`` in the run records
    * - R8
      - 18 PWM pads need 1,440 um and 16 west signal pads 1,280 um, against about 1,245 um in half an edge.
      - medium
      - Signal pads packed from the south corners with supplies above, east supplies among the lower PWM pads, each PWM register at its pad.
-     - ``scripts/check_floorplan.tcl`` (pin order against :doc:`pinout`). Owed: functional timing of the longest PWM pad path
+     - ``scripts/check_floorplan.tcl`` (pin order against :doc:`pinout`), and the sign-off run's ``output_setup/func`` items, which time every PWM pad path at 12 ns from the clock pad
    * - R9
      - The bands and macro rows added to 2,128 um of the 2,130 um core, leaving no halos, and Metal5 cannot carry north-south buses.
      - medium
@@ -71,7 +71,7 @@ First review
      - The clock insertion from the south pad to the north band is estimated at 3.4 to 3.6 ns against 3.5 ns.
      - low
      - A designed trunk up the middle channel on upper metal with strong buffers. The restated core has lengthened the distance to about 2.3 mm, so the risk has grown.
-     - run record "First clock tree" (4.00 ns, not met). Owed: the insertion-delay script on the final tree
+     - run record "First clock tree" (4.00 ns, not met). ``make check-layout`` measures the insertion on the final tree; the figures are in the run records and the README
 
 Second review
 -------------
@@ -99,7 +99,7 @@ Second review
      - The change from shift to capture did not clock all groups on one edge.
      - high
      - The phase controller drives its own ``scan_en_int`` and runs a fixed sequence with one common capture edge.
-     - ``tests/unit/clock_reset_tb.sv`` (shift ended in each phase of the round, one common capture edge), 45 checks pass at seeds 1 and 2. Owed: the same on the final netlist
+     - ``tests/unit/clock_reset_tb.sv`` (shift ended in each phase of the round, one common capture edge), 45 checks pass at seeds 1 and 2. Not simulated on the final netlist: ``make check-netlist`` shifts only, and leaves the capture edge out
    * - S4
      - After the acceleration limit was lowered, an early-stopping backward pass left junction speeds computed from the old limit.
      - medium
@@ -137,9 +137,9 @@ Later changes
      - Shift groups that follow regions cannot be balanced, because the lane alone holds about 4,300 flip-flops against a share of 2,480, and the first placement gave chains of 216 to 2,357 flops. Balanced by register blocks in ``lmc_core`` instead, every group spans the whole core, and the first clock tree then reached 4.00 ns of insertion and 3.77 ns of spread against 3.5 ns and 0.8 ns.
      - high
      - The groups are balanced by blocks, which brings the chains to 1,236 to 1,240 flops at commit aaa7eaf. The clock tree has no fix yet and is open.
-     - run record "First clock tree" (not met). Owed: the clock tree work, with insertion and skew measured on its result
+     - run record "First clock tree" (not met), then "Clock tree balance": long tree wires buffered, large gated branches fed earlier and early branches delayed. ``make check-layout`` measures skew and insertion on the final tree; the figures are in the README, and the miss stays open
    * - C3
      - ``scan_en`` was sampled at every core edge, but a shift input has 20 ns of the 40 ns group period, so the pin could not meet a one-cycle path and the start of shift was uncertain by one core cycle.
      - medium
      - A free-running round counter samples ``scan_en`` once per four-cycle round, at the edge of group 1, so the pin has the whole period and shift starts and ends at a known edge. An assertion in ``lmc_clock_reset`` holds ``scan_request`` between sampling edges.
-     - ``tests/unit/clock_reset_tb.sv`` with the assertion checked, 45 checks pass at seeds 1 and 2. Owed: the shift constraints still bound the pin at 10 ns as an asynchronous input, and the four-cycle path is to replace that bound
+     - ``tests/unit/clock_reset_tb.sv`` with the assertion checked, 45 checks pass at seeds 1 and 2. The shift constraints time the pin over the four-cycle round with a multicycle path that this assertion proves

@@ -10,7 +10,8 @@ POLY_CAP = 0.18
 ACTIV_KEEP_OUT = 1.3
 
 # Metal fill squares sit in the middle of their tiles, so neighbours stand 0.84 um apart and a
-# square keeps 0.42 um from drawn metal of its layer.
+# square keeps 0.42 um from drawn metal of its layer. The tiles start at the die origin, because
+# a free origin put some squares off the 5 nm grid.
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 METAL_TILES = ((2.0, 2.84), (1.0, 1.84))
 TRANS = (26, 0)
@@ -68,7 +69,7 @@ elif step == "metal":
             cell = square_cell(f"lydney_mc_{name.lower()}_fill_{size:.0f}", layer, size, pitch)
             left = []
             tile = int(round(pitch * um))
-            top.fill_region(free, cell.cell_index(), pya.Box(0, 0, tile, tile), None, left, pya.Vector(0, 0), None)
+            top.fill_region(free, cell.cell_index(), pya.Box(0, 0, tile, tile), pya.Point(0, 0), left, pya.Vector(0, 0), None)
             before = free.area()
             free = pya.Region(left) if left else pya.Region()
             filled += int((before - free.area()) / (tile * tile) * size * size * um * um)
