@@ -9,11 +9,12 @@ ACTIV_PITCH = 5.0
 POLY_CAP = 0.18
 ACTIV_KEEP_OUT = 1.3
 
-# Metal fill squares sit in the middle of their tiles, so neighbours stand 0.84 um apart and a
-# square keeps 0.42 um from drawn metal of its layer. The tiles start at the die origin, because
+# Metal fill squares of 2 um sit in the middle of their tiles, so neighbours stand 0.84 um apart
+# and a square keeps 0.42 um from drawn metal of its layer. The tiles start at the die origin, because
 # a free origin put some squares off the 5 nm grid.
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-METAL_TILES = ((2.0, 2.84), (1.0, 1.84))
+METAL_SIZE = 2.0
+METAL_PITCH = 2.84
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 
@@ -64,16 +65,10 @@ elif step == "metal":
         start = time.time()
         metal = drawn(layer, 0) + drawn(layer, 2) + drawn(layer, 22) + drawn(layer, 23) + drawn(layer, 24)
         free = inside - metal - blocked
-        filled = 0
-        for size, pitch in METAL_TILES:
-            cell = square_cell(f"lydney_mc_{name.lower()}_fill_{size:.0f}", layer, size, pitch)
-            left = []
-            tile = int(round(pitch * um))
-            top.fill_region(free, cell.cell_index(), pya.Box(0, 0, tile, tile), pya.Point(0, 0), left, pya.Vector(0, 0), None)
-            before = free.area()
-            free = pya.Region(left) if left else pya.Region()
-            filled += int((before - free.area()) / (tile * tile) * size * size * um * um)
-        print(f"fill: {name} {filled / inside.area() * 100:.1f}% of the die inside the seal ring, {time.time() - start:.0f} s")
+        cell = square_cell(f"lydney_mc_{name.lower()}_fill", layer, METAL_SIZE, METAL_PITCH)
+        tile = int(round(METAL_PITCH * um))
+        top.fill_region(free, cell.cell_index(), pya.Box(0, 0, tile, tile), pya.Point(0, 0))
+        print(f"fill: {name} {free.area() / um / um / 1e6:.3f} mm2 open to fill, {time.time() - start:.0f} s")
 
 else:
     raise SystemExit(f"fill: no step named {step}")
