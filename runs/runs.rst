@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slacks are at the slow corner with 5% derates and
-0.3 ns uncertainty, before the clock tree with ideal clocks. Area is the placed standard-cell
-area without macros and pads (the placer's design area less 1.58 mm2 of macros).
+0.3 ns uncertainty: with ideal clocks before the clock tree, and from the sign-off command's
+functional mode (maximum RC, worst of its items) in the sign-off rows. Hold is the worst of all
+corners. Area is the standard-cell area without macros and pads.
 
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 Run                     Commit     Stage reached          WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)
@@ -20,9 +21,25 @@ placement_closure       17890ed    detailed placement     -2.11      -264.7     
 placement_closure       aaa7eaf    detailed placement     -0.17      -7.19      not run    0         n/a    1.11
 tree_and_route          9e58e3c    global route           -0.132     -0.370     -0.518     0         n/a    1.23
 detailed_route          f853d1c    routed, extracted      -1.428     -15.5      -0.079     0         0 (1)  1.23
+signoff_f853d1c         f853d1c    sign-off run           -2.259     -54.5      -2.279     0         (2)    1.23
+clock_balance (trial)   c07cbc5    global route           -0.071     -0.225     -0.114     0         n/a    1.24
+eco_reroute (trial)     bb048f6    ECO, rerouted,         -0.693     -14.5      -0.039     0         0 (1)  1.24
+                                   extracted
+full_run (run5)         80b8deb    sign-off run           -1.461     -61.2      -0.461     0         (3)    1.25
+full_run (run6)         02bbfc8    sign-off run           -0.407     -0.80      -0.611     0         (4)    1.28
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,
 ``first_clock_tree.rst``, ``global_route.rst``, ``placement_closure.rst``, ``cell_counts.rst``,
-``tree_and_route_9e58e3c.rst``, ``detailed_route_f853d1c.rst``. Hold is the worst of the slow and
-fast corners. (1) The router's own check; the kit's DRC deck has not run.
+``tree_and_route_9e58e3c.rst``, ``detailed_route_f853d1c.rst``, ``signoff_f853d1c.rst``,
+``clock_balance.rst``, ``eco_reroute.rst``, ``full_run_02bbfc8.rst``. (1) The router's own check;
+the kit's DRC deck has not run. (2) No GDS yet. (3) The kit's deck on the GDS of f853d1c and of
+run5 found only density misses (GatPoly global, 800 um windows on Metal1 to Metal5). (4) Density
+clean; fill squares off the 5 nm grid, fixed in 071562e (see the record).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aaa7eaf, the last commit that changed ``rtl/``. Every run from
+``tree_and_route`` on is of that RTL, and a later RTL change needs a reason from a report, a
+review or a failing test, recorded here.

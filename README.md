@@ -9,36 +9,63 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-The design is **not signed off**. At full size it has been placed, given its clock tree and
-routed (the router's check and the antenna check end clean, runs/detailed_route_f853d1c.rst).
-Setup misses by 1.43 ns on the routed wires, and no sign-off run of the routed design exists yet.
+The design is **not signed off**. One `make signoff` from a clean checkout builds it to a
+routed, filled GDS and runs the sign-off command in every mode, which ends `SIGNOFF OPEN`:
+setup misses by 0.41 ns at five endpoints of the interpolator's operand select at the slow
+corner with maximum RC, hold misses by 0.61 ns at three SRAM data inputs and by 0.09 ns on the
+`scan_en` pin, and a few slew, load and clock-slew pins are over their limits. Equivalence, RTL
+match, gate-level simulation, crossings, coverage, mutants, power, IR drop, routing, antennas
+and LVS pass. Of our own checks, clock skew at the slow corner misses (0.88 ns against 0.8 ns).
+Every miss of the sign-off command stands in `signoff/pending` with its figure and cause. The
+skew miss of our own check cannot stand there, so it is listed in the table below and in the
+run record.
 
-![Placed layout](runs/placed_layout.png)
+**RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
+bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded in `runs/`.
 
-Placed layout (commit aaa7eaf): pad ring, the six SRAM macros in three rows, the host,
-decoder and planner band at the north edge, the interpolator between the macro rows and the
-servo lane with capture and PWM in the south band.
+![Routed layout](runs/routed_layout.png)
+
+Routed layout of the run of 02bbfc8 (`make picture`): the pad ring with bond pads, the six
+SRAM macros in three rows with the clock trunks in the middle channel, the host, decoder and
+planner band at the north edge, the interpolator between the macro rows and the servo lane with
+capture and PWM in the south band. The static drop of VDD for workload (a) is drawn in
+`runs/ir_map_vdd_a.png`, and for the shift workload (b) in `runs/ir_map_vdd_b.png` (`scripts/ir_map.py`, red marks the worst drop of each run).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run | Commit |
+Figures are from the run of 02bbfc8 (`make signoff` from a clean clone, record
+`runs/full_run_02bbfc8.rst`) unless the row says otherwise. Sign-off timing is at the slow
+corner with maximum RC and 5% OCV, hold at all three corners.
+
+| Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 10 ns at 1.08 V, 125 C, 5% OCV | setup WNS -0.17 ns, TNS -7.19 ns after placement, ideal clocks | runs/placement_closure.rst | aaa7eaf |
-| Setpoint delivery | 128 cycles | 108 cycles | bench `test=workload` | aaa7eaf |
-| ADC-to-PWM latency at one lane | 112 cycles | 84 cycles | bench `test=workload` | aaa7eaf |
-| Servo lanes | 1 to 3 | 1 | bench `test=workload` | aaa7eaf |
-| Cells | about 32,000 planned | 57,675 after synthesis, pads and macros included | CI `make place` | aaa7eaf |
-| Core utilization | 52% | 50% after placement (core 2,314 um square) | runs/placement_closure.rst | aaa7eaf |
-| Scan chains | 8, balanced within 5% | 1,236 to 1,240 flops (0.32%) | CI `make check-floorplan` | aaa7eaf |
-| Setup and hold, routed and extracted | 0 ns | setup -1.43 ns (slow), hold +0.05 ns (slow) and -0.08 ns (fast), flow's own timing | runs/detailed_route_f853d1c.rst | f853d1c |
-| Clock skew across groups | 0.8 ns | not measured (own script owed); 2.70 ns from the SRAM clock pins to the latest register | runs/tree_and_route_9e58e3c.rst | 9e58e3c |
-| Clock insertion from the pad | 3.5 ns | 3.26 ns to the latest register, routed | runs/detailed_route_f853d1c.rst | f853d1c |
-| Hold buffers | 8% of cell area | 1.74% | runs/tree_and_route_9e58e3c.rst | 9e58e3c |
-| PWM and serial clock pad to pad | 12 ns | not measured after the clock tree | | |
-| Static IR drop | 1.6% at workload power | not run | | |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught | sign-off `mutants`, default seed | 7a93d30 |
-| Global-route overflow | 0 | 0 | runs/tree_and_route_9e58e3c.rst | 9e58e3c |
-| Detailed route | no violation | 0 router violations, 0 antenna violations; kit DRC not run | runs/detailed_route_f853d1c.rst | f853d1c |
+| Core clock, setup | 10 ns | WNS -0.407 ns at 5 endpoints (func, capture, bist); shift +0.379 ns | sign-off `slack` | open |
+| Hold | 0 ns | -0.611 ns slow, -0.206 ns fast at 2 to 8 SRAM data inputs; -0.086 ns at `scan_en` in shift | sign-off `slack` | open |
+| Setpoint delivery | 128 cycles | 108 cycles | sign-off `goals`, bench `test=workload` | met |
+| ADC-to-PWM latency at one lane | 112 cycles | 84 cycles | sign-off `goals` | met |
+| Servo lanes | 1 to 3 | 1 | sign-off `goals` | met |
+| BIST | done, no fail | `bist_done` at edge 10,250, `bist_fail` low | bench `test=bist`, `make check-netlist` | met |
+| Cells | 64,000 | 57,651 after synthesis, pads and macros included | sign-off `size` | met |
+| Core utilization | 52% planned | 53.5% cells and macros; 36.1% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
+| Scan chains | 8, within 5% | 1,236 to 1,240 flops (0.32%); every chain shifts flush and random data on the final netlist | `make check-layout`, `make check-netlist` | met |
+| Clock skew across groups | 0.8 ns | 0.88 ns slow, 0.57 ns fast | `make check-layout` | open |
+| Clock insertion from the pad | 3.5 ns | 3.34 ns | `make check-layout` | met |
+| Hold buffers | 8% of cell area | 3.14% | `make check-layout` | met |
+| Serial clocks pad to pad | 12 ns | 8.31 ns (`adc_sclk`), 8.16 ns (`enc_sclk`) | `make check-layout` | met |
+| Clock slew | 150 ps at typical | 328 ps at 5 register clock pins | sign-off `clocks` | open |
+| Slew and load | Liberty and SDC | 10 slew pins at slow, 16 load pins at slow, `point_ram0` clock pins | sign-off `electrical` | open |
+| Static IR drop, workload (a) | 1.6% | 0.82% (9.86 mV); power 93.96 mW | sign-off `ir`, `power` | met |
+| Static IR drop, workload (b) | 1.6% | 0.33% (3.96 mV); power 52.47 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b --only power,ir` | met |
+| Mutants | 26 of 30, 14 of 20 | passed, one survivor (below) | sign-off `mutants` | met |
+| Coverage | 90% lines and branches | passed | sign-off `coverage`, also in CI | met |
+| Equivalence, RTL match, gate simulation | proved, passes | passed | sign-off `equiv`, `rtl`, `gatesim` | met |
+| Crossings | every crossing listed | passed, 15 items | sign-off `crossings` | met |
+| Global-route overflow | 0 | 0 on every layer | `build/grt/capture.log` | met |
+| Routing, antennas | no violation | router 0, antenna 0, sign-off `routing` and `antenna` pass | sign-off | met |
+| LVS | match | passed, 24 items | sign-off `lvs` | met |
+| DRC | kit deck clean | @@DRC@@ | sign-off `drc` | @@DRCS@@ |
+| No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
 writes each word of it six cycles after issue and reads it at least eight cycles later, and the
@@ -54,30 +81,63 @@ The run table is in `runs/runs.rst`, and each run that decided something has a r
 | `rtl/` | SystemVerilog RTL, one module per file; `lmc_pkg.sv` holds `LANES` |
 | `tb/` | self-checking top-level testbench (`lydney_mc_tb`) and its port models |
 | `tests/unit/` | unit testbenches, run by `make unit` |
-| `tests/cases/` | test inputs written by the project and their generators' output |
+| `tests/netlist/` | gate-level testbenches for scan shift, BIST and the four-state reset |
+| `tests/cases/` | test inputs written by the project, bad inputs of the own checks, generators' output |
 | `model/` | bit-accurate reference models in Python, and the case generators |
 | `constraints/` | SDC by mode: func, shift, capture, bist |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | the project's own checks and CI |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the KLayout stream and fill |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks, CI and `make signoff` |
 | `doc/` | specification, interface, pin order and chain map, design review, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, report excerpts and the layout pictures |
 
 ## Building and testing
 
-Tools: Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, Python 3, the IHP SG13G2 PDK in
-`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its
-`SIGNOFF PASS` counts as signed off.
+Tools: Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 (first on `PATH`),
+KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the
+project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 The test command, which CI runs from a clean clone, is:
 
     make ci
 
-It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,mutants`, the unit
+It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mutants`, the unit
 testbenches, the shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It takes about 9 minutes on 15 cores.
+database. It took about 9 minutes on 15 cores (clean clone of 02bbfc8: 6 passed, 0 failed).
 
-Flow stages: `make synth floorplan pdn scan place`, then `cts grt drt final gds`. Each stage
-writes a database under `build/` and is remade only when the content of its inputs changes.
-IR workload (b) is the variant `-D workload=b` of the same configuration.
+The whole hand-off is:
+
+    make signoff
+
+It builds every stage to GDS, runs `signoff run signoff/lydney_mc.toml` in full (workload a),
+the variant `-D workload=b --only power,ir` for the scan-shift workload, and the project's own
+checks with their bad-input self-tests. It runs every step and exits non-zero unless all of
+them pass, so it exits non-zero while the design is open. From a clean clone of 02bbfc8 it took 2 hours 47 minutes on 15 cores, 92 minutes to the GDS
+and 59 minutes in the DRC deck, and ended with two failed steps (the sign-off run and the layout
+figures).
+
+Flow stages: `make synth floorplan pdn scan place cts grt drt eco final gds`. Each stage writes a
+database under `build/` and is remade only when the content of its inputs changes. The route
+stage repairs the functional mode, then the shift and capture modes in sessions of their own.
+The ECO stage repairs the functional mode on the extracted wires of the routed database and
+routes the design again. The GDS stage streams the database, adds the kit's seal ring, fills
+Activ, GatPoly and Metal1 to Metal5 with `flow/fill.py` and TopMetal with the kit's script.
+
+## Own checks
+
+The sign-off command does not trace scan chains or measure the figures below, so these short
+scripts do. Each fails when it cannot run, and each has a self-test that must see it fail on a
+bad input.
+
+| Check | Command | Bad inputs |
+|---|---|---|
+| Scan shift through all 8 chains on the final netlist, flush and random data, all four groups (R1, R2) | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
+| BIST on the final netlist (R4) | `make check-netlist` | `tests/cases/netlist_bist_stuck_data_bit.edit` |
+| Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
+| Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad | `make check-layout` | the placed database; `tests/cases/layout_break_chain.tcl` |
+| Pad order against `doc/pinout.rst` | `make check-floorplan` | `tests/cases/pinout_swapped_pads.rst` |
+| Shift-pattern ranking for workload (b) | `scripts/rank_shift_patterns.py` | `tests/cases/shift_candidates_bad.txt` |
+
+The scan-pattern ranking cites Test Data Compression and Power Reduction Using Similarity Based
+Reordering Technique for Wireless Systems, Section 3.7, for the weighted transition count.
