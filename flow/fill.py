@@ -9,12 +9,11 @@ ACTIV_PITCH = 5.0
 POLY_CAP = 0.18
 ACTIV_KEEP_OUT = 1.3
 
-# Metal fill squares of 2 um sit in the middle of their tiles, so neighbours stand 0.84 um apart
-# and a square keeps 0.42 um from drawn metal of its layer. The tiles start at the die origin, because
+# Metal fill squares of 2 um, then 1 um in what they leave, sit in the middle of their tiles, so
+# neighbours stand 0.84 um apart and a square keeps 0.42 um from drawn metal of its layer. The tiles start at the die origin, because
 # a free origin put some squares off the 5 nm grid.
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-METAL_SIZE = 2.0
-METAL_PITCH = 2.84
+METAL_TILES = ((2.0, 2.84), (1.0, 1.84))
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 
@@ -65,10 +64,14 @@ elif step == "metal":
         start = time.time()
         metal = drawn(layer, 0) + drawn(layer, 2) + drawn(layer, 22) + drawn(layer, 23) + drawn(layer, 24)
         free = inside - metal - blocked
-        cell = square_cell(f"lydney_mc_{name.lower()}_fill", layer, METAL_SIZE, METAL_PITCH)
-        tile = int(round(METAL_PITCH * um))
-        top.fill_region(free, cell.cell_index(), pya.Box(0, 0, tile, tile), pya.Point(0, 0))
-        print(f"fill: {name} {free.area() / um / um / 1e6:.3f} mm2 open to fill, {time.time() - start:.0f} s")
+        open_area = free.area()
+        for size, pitch in METAL_TILES:
+            cell = square_cell(f"lydney_mc_{name.lower()}_fill_{size:.0f}", layer, size, pitch)
+            tile = int(round(pitch * um))
+            left = pya.Region()
+            top.fill_region(free, cell.cell_index(), pya.Box(0, 0, tile, tile), pya.Point(0, 0), left, pya.Vector(0, 0), None)
+            free = left
+        print(f"fill: {name} {open_area / um / um / 1e6:.3f} mm2 open to fill, {time.time() - start:.0f} s")
 
 else:
     raise SystemExit(f"fill: no step named {step}")

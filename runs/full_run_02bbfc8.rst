@@ -65,7 +65,11 @@ failed: slack, clocks, electrical and drc.
 Every density rule passed with the new fill (GatPoly and all 800 um windows). The off-grid
 squares came from ``fill_region`` choosing its own origin; commit 071562e starts the tiles at
 the die origin, and a check of the new GDS found none of its fill squares off the 5 nm grid.
-The DRC deck on the GDS of 071562e from the same database is reported below.
+``signoff run --only drc`` on the GDS of 071562e, streamed and filled again from the same
+database, found no off-grid square and no rule outside density, but three 800 um windows under
+25%: Metal2 at 22.6% in two windows left of point_ram2 and Metal1 at 24.7% in one. A single pass
+of 2 um squares on the fixed grid leaves the narrow gaps empty, so the fill now adds 1 um squares
+in what the 2 um squares leave. The sign-off deck has not run on that GDS yet.
 
 ``runs/signoff.csv`` was written by a second run on the same build with ``--record`` and every
 check but drc, lvs and mutants, which ended with the same slack, clocks and electrical misses.

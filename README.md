@@ -10,19 +10,20 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 flow.
 
 The design is **not signed off**. One `make signoff` from a clean checkout builds it to a
-routed, filled GDS and runs the sign-off command in every mode, which ends `SIGNOFF OPEN`:
+routed, filled GDS and runs the sign-off command in every mode. On the run of 02bbfc8 it ended
+`SIGNOFF FAIL`, with the misses not yet listed and fill squares off the grid (fixed since):
 setup misses by 0.41 ns at five endpoints of the interpolator's operand select at the slow
 corner with maximum RC, hold misses by 0.61 ns at three SRAM data inputs and by 0.09 ns on the
 `scan_en` pin, and a few slew, load and clock-slew pins are over their limits. Equivalence, RTL
 match, gate-level simulation, crossings, coverage, mutants, power, IR drop, routing, antennas
 and LVS pass. Of our own checks, clock skew at the slow corner misses (0.88 ns against 0.8 ns).
-Every miss of the sign-off command stands in `signoff/pending` with its figure and cause. The
-skew miss of our own check cannot stand there, so it is listed in the table below and in the
+Every miss of the sign-off command now stands in `signoff/pending` with its figure and cause,
+and a run of the failing timing checks with those rows ends `OPEN`. The skew miss of our own check cannot stand there, so it is listed in the table below and in the
 run record.
 
 **RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
-bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change needs a reason from a report, a review
-or a failing test, and is recorded in `runs/`.
+bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded in `runs/`.
 
 ![Routed layout](runs/routed_layout.png)
 
@@ -30,7 +31,8 @@ Routed layout of the run of 02bbfc8 (`make picture`): the pad ring with bond pad
 SRAM macros in three rows with the clock trunks in the middle channel, the host, decoder and
 planner band at the north edge, the interpolator between the macro rows and the servo lane with
 capture and PWM in the south band. The static drop of VDD for workload (a) is drawn in
-`runs/ir_map_vdd_a.png`, and for the shift workload (b) in `runs/ir_map_vdd_b.png` (`scripts/ir_map.py`, red marks the worst drop of each run).
+`runs/ir_map_vdd_a.png`, and for the shift workload (b) in `runs/ir_map_vdd_b.png`
+(`scripts/ir_map.py`, red marks the worst drop of each run).
 
 ## Targets and results
 
@@ -64,7 +66,7 @@ corner with maximum RC and 5% OCV, hold at all three corners.
 | Global-route overflow | 0 | 0 on every layer | `build/grt/capture.log` | met |
 | Routing, antennas | no violation | router 0, antenna 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
-| DRC | kit deck clean | @@DRC@@ | sign-off `drc` | @@DRCS@@ |
+| DRC | kit deck clean | run of 02bbfc8: every density rule met, 1,924 fill squares off the 5 nm grid; same database with the fill of 071562e: on grid, 3 density windows at 22.6 to 24.7% against 25% (`--only drc`); the fill of the current commit is not yet through the sign-off deck | sign-off `drc` | open |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
