@@ -66,8 +66,8 @@ Every density rule passed with the new fill (GatPoly and all 800 um windows). Th
 squares came from ``fill_region`` choosing its own origin; commit 071562e starts the tiles at
 the die origin, and a check of the new GDS found none of its fill squares off the 5 nm grid.
 ``signoff run --only drc`` on the GDS of 071562e, streamed and filled again from the same
-database, found no off-grid square and no rule outside density, but three 800 um windows under
-25%: Metal2 at 22.6% in two windows left of point_ram2 and Metal1 at 24.7% in one. A single pass
+database, found no off-grid square and, in the eight of its nine deck parts that had finished
+when this was written, no rule broken outside density, but three 800 um windows under 25%: Metal2 at 22.6% in two windows left of point_ram2 and Metal1 at 24.7% in one. A single pass
 of 2 um squares on the fixed grid leaves the narrow gaps empty, so the fill now adds 1 um squares
 in what the 2 um squares leave. The sign-off deck has not run on that GDS yet.
 
