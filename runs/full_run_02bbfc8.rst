@@ -69,7 +69,9 @@ the die origin, and a check of the new GDS found none of its fill squares off th
 database, found no off-grid square and, in the eight of its nine deck parts that had finished
 when this was written, no rule broken outside density, but three 800 um windows under 25%: Metal2 at 22.6% in two windows left of point_ram2 and Metal1 at 24.7% in one. A single pass
 of 2 um squares on the fixed grid leaves the narrow gaps empty, so the fill now adds 1 um squares
-in what the 2 um squares leave. The sign-off deck has not run on that GDS yet.
+in what the 2 um squares leave. On that GDS the kit's density deck, which we ran by hand and not
+through the sign-off command, passes Metal1 and leaves Metal2 at 24.8% and 24.7% in the same two
+windows beside point_ram2. The sign-off deck has not run on it.
 
 ``runs/signoff.csv`` was written by a second run on the same build with ``--record`` and every
 check but drc, lvs and mutants, which ended with the same slack, clocks and electrical misses.

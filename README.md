@@ -66,7 +66,7 @@ corner with maximum RC and 5% OCV, hold at all three corners.
 | Global-route overflow | 0 | 0 on every layer | `build/grt/capture.log` | met |
 | Routing, antennas | no violation | router 0, antenna 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
-| DRC | kit deck clean | run of 02bbfc8: every density rule met, 1,924 fill squares off the 5 nm grid; same database with the fill of 071562e: on grid, 3 density windows at 22.6 to 24.7% against 25% (`--only drc`, one of its nine deck parts still running at hand-off); the fill of the current commit is not yet through the sign-off deck | sign-off `drc` | open |
+| DRC | kit deck clean | run of 02bbfc8: every density rule met, 1,924 fill squares off the 5 nm grid; same database with the fill of 071562e: on grid, 3 density windows at 22.6 to 24.7% against 25% (`--only drc`, one of its nine deck parts still running at hand-off); with the current fill the kit's density deck (outside sign-off) leaves Metal2 at 24.8% and 24.7% in two windows | sign-off `drc` | open |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
