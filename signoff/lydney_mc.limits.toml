@@ -114,3 +114,9 @@ max = 3
 figure = "adc_pwm_margin_cycles"
 value = "4 + 108 / bench_lanes - bench_max_adc_pwm_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: a 3039.36 um square die around the 2313.6 by 2313.36 um core
+# that was sized for 52% utilization by the frozen netlist and its six macros.
+[[goal]]
+figure = "die_area_um2"
+max = 9240000
