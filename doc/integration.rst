@@ -1,148 +1,226 @@
 Lydney-MC integration notes
 ===========================
 
-Lydney-MC is delivered as one flat chip, ``lydney_mc``, with its 72-pad ring, seal ring and fill, on a die of 3,039.36 x 3,039.12 um.
-It is built with one servo lane (``LANES`` = 1), which serves all six axes and holds their 48 parameter words.
-It is built from this repository by make with the installed Yosys and OpenROAD and the IHP SG13G2 kit, and nothing outside the checkout and the kit is needed.
-The design is described in :doc:`specification`, its ports and registers in :doc:`interface`, and the pad order and scan chain map in :doc:`pinout`.
+Lydney-MC is delivered as one flat chip, ``lydney_mc``, with its 72-pad ring, seal ring and fill,
+on a die of 3,039.36 x 3,039.12 um. It is built with one servo lane (``LANES`` = 1), which serves
+all six axes. It is built from this repository by make with the installed Yosys and OpenROAD and
+the IHP SG13G2 PDK, and needs nothing outside the checkout and the PDK. The design is described in
+:doc:`specification`, its ports and registers in :doc:`interface`, and the pad order, the scan
+chains and the scan test in :doc:`pinout`.
 
-Views
------
+The design is not signed off. The state of the latest full run is given at the end of these notes.
 
-Every view is to be rebuilt by make from a clean checkout, and none is committed.
-The Makefile has a target per stage (``synth``, ``floorplan``, ``pdn``, ``scan``, ``place``, ``cts``, ``grt``, ``drt``, ``final`` and ``gds``), with the floorplan check (``make check-floorplan``) and the layout picture.
-Runs have reached the clock tree so far, and the LEF, Liberty, SPEF and SDC hand-off targets are not written yet, so no view below has been produced.
+Supplies and pads
+-----------------
 
-============  ==============================================================================
-View          Contents
-============  ==============================================================================
-GDS           final layout with seal ring and metal fill
-LEF           abstract of the die with the bond pad pins
-Liberty       timing model of the chip at the three sign-off corners
-netlist       final Verilog netlist with pads, macros and scan
-SPEF          parasitics extracted from the final layout, one file per corner
-SDC           constraints for each mode (``func``, ``shift``, ``capture``, ``bist``)
-============  ==============================================================================
+The supply voltages are those of the three sign-off corners (slow, typical and fast).
 
-The six SRAM macros are kit macros (``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and ``RM_IHPSG13_2P_1024x32_c2_bm_bist``) and are taken from the PDK by name, never copied.
-The kit ships their fast Liberty at -55 C, which stands in for the -40 C fast corner, so hold figures of paths ending at a macro are estimates at that corner.
+=====  ==================  =============================================  =====================================
+Net    Voltage             Pads                                           Serves
+=====  ==================  =============================================  =====================================
+VDD    1.08, 1.20, 1.32 V  ``pad_vdd_south_0``, ``pad_vdd_south_1``,      core cells, SRAM macros (``VDD!`` and
+                           ``pad_vdd_west_0``, ``pad_vdd_east_0``,        ``VDDARRAY!``), core side of the pads
+                           ``pad_vdd_north_0``
+VSS    0 V                 ``pad_vss_south_0``, ``pad_vss_south_1``,      core ground
+                           ``pad_vss_west_0``, ``pad_vss_east_0``,
+                           ``pad_vss_north_0``
+IOVDD  3.0, 3.3, 3.6 V     ``pad_iovdd_south_0``, ``pad_iovdd_south_1``,  pad drivers and receivers
+                           ``pad_iovdd_west_0``, ``pad_iovdd_north_0``
+IOVSS  0 V                 ``pad_iovss_south_0``, ``pad_iovss_south_1``,  pad ground
+                           ``pad_iovss_west_0``, ``pad_iovss_north_0``
+=====  ==================  =============================================  =====================================
 
-A simulation of the chip uses the kit's Verilog models of the pads, the standard cells and the SRAMs, the SRAM models compiled with ``FUNCTIONAL`` defined.
-Verilator also needs ``-Wno-ASSIGNIN``, because the pad models declare their pad pin as inout.
-The SRAM models return unknown data until the first read of a macro, and every reader in the design qualifies the data with its valid.
+The five VDD and five VSS pads are spread over all four edges, two of each on the south edge next
+to ``clk`` and one of each elsewhere. They join a 15 um core ring on TopMetal1 and TopMetal2 in the
+gap between the core and the pads, which feeds the grid. The I/O supplies run through the pad ring
+by abutment. The east edge has no I/O supply pads, because the pinout is fixed, so its 18 output
+drivers draw from the ring.
 
-Supplies
---------
+The IR budget is the specification's. It allows a static drop of at most 2% on each core rail at
+1.25 times the power of each of two workloads, (a) a full-buffer backward pass with the
+interpolator and every lane running and (b) scan shift of the heaviest-ranked pattern with random
+fill. Static drop scales with current, so sign-off holds the drop at the workload's own power to
+1.6%, as derived in :doc:`specification`. The chip is one level, so the whole budget belongs to it,
+from the bond pads inwards. A package or board that adds its own drop must be budgeted on top of
+it. The I/O supplies are not analysed.
 
-============  =====================  ======  ====================================
-Net           Nominal                Pads    Serves
-============  =====================  ======  ====================================
-VDD           1.2 V (1.08 to 1.32)   5       core cells, macros (``VDD!``, ``VDDARRAY!``)
-VSS           0 V                    5       core ground
-IOVDD         3.3 V (3.0 to 3.6)     4       pad drivers and receivers
-IOVSS         0 V                    4       pad ground
-============  =====================  ======  ====================================
+Every output pad is an ``sg13g2_IOPadOut16mA`` and is specified and timed into a 10 pF board load.
+That load lies above the cell's Liberty limits (2.1 to 6.5 pF and a 1.2 ns transition) but inside
+its delay tables, so timing reads the tables directly, and the sign-off configuration lists the
+26 output pad pins with that reason. The constraints assume a 0.5 ns transition at every input pin.
 
-The core pads are spread over all four edges, two each on the south and one each elsewhere, and join a core ring on TopMetal1 and TopMetal2.
-The east edge has no I/O supply pads, because the pinout is fixed, so its 18 output drivers are fed through the pad ring from the IOVDD and IOVSS pads at the east end of the south edge.
-The static drop limit of 2% at 1.25 times the workload power belongs to this chip alone.
-A package or board that adds its own drop must be budgeted on top of that.
+Clocks
+------
 
-Pad ring
---------
+============  =================================  ====================  ===========================================
+Clock         Source                             Frequency             Drives
+============  =================================  ====================  ===========================================
+``clk``       board, south pad ``pad_clk``       100 MHz               every core register (``core_clk``)
+``host_clk``  host, north pad ``pad_host_clk``,  50 MHz, asynchronous  host receiver and the write side of the
+              forwarded with the host data       to ``clk``            host byte FIFO
+``adc_sclk``  chip, ``clk`` divided by 4         25 MHz in bursts      output, ADC serial data is timed against it
+``enc_sclk``  chip, ``clk`` divided by 4         25 MHz in bursts      output, encoder serial data is timed
+                                                                       against it
+============  =================================  ====================  ===========================================
 
-The ring holds 54 signal pads and 18 supply pads, 16 each on the north and south edges and 20 each on the west and east edges.
-Every signal pad is an ``sg13g2_io`` cell and every output is specified into 10 pF.
-The host link is on the north edge, the ADC and encoder ports on the west, the PWM outputs on the east, and clock, resets, test and status pins on the south.
-The order of every edge is given in :doc:`pinout` and keeps the pinout of the previous motion controller.
+The timing carries 0.3 ns of setup and 50 ps of hold uncertainty on every clock and 5% OCV, and
+the board clocks' jitter must fit within that. Both ``clk`` and ``host_clk`` must run while either
+reset is asserted. In test mode the host domain is clocked from the core clock tree, so
+``host_clk`` is not used there, and the four shift group clocks are made inside the chip from
+``clk`` (see :doc:`pinout`).
 
-Clocks and constraints
-----------------------
-
-Each mode has its own SDC in ``constraints/`` (``lydney_mc_func.sdc``, ``lydney_mc_shift.sdc``, ``lydney_mc_capture.sdc`` and ``lydney_mc_bist.sdc``), arranged by clock and interface, and all four read ``lydney_mc_common.sdc`` for uncertainty, derates, board loads and input transition.
-Every port is at a pad, so the budgets are taken against the clock pad edge.
-
-=========  ==============================================================  ===========================================
-Mode       Clocks                                                          Port budgets
-=========  ==============================================================  ===========================================
-func       ``core_clk`` 10 ns, ``host_clk`` 20 ns, ``adc_sclk`` and        host data 9 ns in, ``host_ready`` 10 ns out,
-           ``enc_sclk`` 40 ns generated at their output ports              serial data 18 ns in, outputs 12 ns pad to pad
-shift      ``core_clk`` for the phase controller, ``shift_clk0`` to        20 ns in and out on every port, against the
-           ``shift_clk3`` 40 ns at the group gate outputs                  group clock of the registers behind it
-capture    ``core_clk`` 10 ns, all groups on one edge                      inputs at 45% of the period, every output 12 ns pad to pad
-bist       as func                                                         as func
-=========  ==============================================================  ===========================================
-
-In shift and capture the host domain runs on group clock 3, so ``host_clk`` has no clock there.
-The serial clock outputs are clock sources in func and bist, so their 12 ns pad-to-pad figure is timed in capture only.
-
-Every clock carries 0.3 ns setup and 50 ps hold uncertainty and 5% OCV.
-``test_mode`` and ``bist_en`` are static and are set as constants in each mode, and ``scan_en`` is held low in func, bist and capture.
+``clk`` enters at the middle of the south edge under the clock root. In functional mode the host
+receiver runs on its own tree from the north pad, and the serial clocks leave the west edge from
+registers on ``core_clk``, so the serial ports add no clock domain. The input budgets of every port
+are listed in :doc:`interface`.
 
 The timing exceptions are few, and each has its reason in the SDC.
 
-* ``host_clk`` and ``core_clk`` are asynchronous. Every path between them goes through the host FIFO or a synchronizer and is bounded at 10 ns, with no hold check.
-* ``rst_n`` and ``host_rst_n`` are bounded at 10 ns in every mode, and ``scan_en`` in shift, with no hold check.
-* The serial data inputs carry a multicycle of 3 for setup and 2 for hold to ``core_clk``, because the receiver samples three core cycles after the edge that raised the serial clock. Two assertions in ``lmc_capture`` check that each receiver samples on exactly that edge.
-* In func and bist the scan data check arc of the eight chain heads is disabled, because their scan input (a ``host_data`` pad net) is never selected in function.
-* In shift the scan-in pins of chains 0 to 5 have a false path to ``shift_clk3``, because the host receiver's data input is deselected during shift.
+* ``host_clk`` and ``core_clk`` are asynchronous. Every path between them goes through the host
+  FIFO or a synchronizer and is bounded at 10 ns, with no hold check.
+* ``rst_n`` and ``host_rst_n`` are bounded at 10 ns in every mode, with no hold check.
+* The serial data inputs carry a multicycle of 3 for setup and 2 for hold to ``core_clk``, because
+  each receiver samples three core cycles after the edge that raised its serial clock.
+* In shift, ``scan_en`` carries a multicycle of 4 for setup and 3 for hold, because it is sampled
+  once per four-cycle round.
+* In func and bist the scan data arcs of the eight chain heads are disabled, because their scan
+  input is a ``host_data`` pad net that function never selects.
+* In shift the scan-in pins of chains 0 to 5 have a false path to ``shift_clk3``, because the host
+  receiver's data input is deselected during shift.
 
-Reset and BIST use
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through two-stage
+synchronizers.
+
+==============  =======  =====================  ============================================================
+Reset           Minimum  Clocks running         Clears
+==============  =======  =====================  ============================================================
+``rst_n``       40 ns    ``clk``, ``host_clk``  the whole chip, with the outputs at once
+``host_rst_n``  40 ns    ``clk``, ``host_clk``  the host link alone, motion and servo continue
+==============  =======  =====================  ============================================================
+
+The minimum lengths are derived in :doc:`specification`, and the release timing and the outcome
+of each reset at the ports are in :doc:`interface`. Hold ``rst_n`` low at power-up until both
+clocks run. For functional use ``test_mode``, ``scan_en`` and ``bist_en`` must be low. In test mode
+``rst_n`` drives every reset net directly and ``host_rst_n`` has no effect.
+
+Host link recovery
 ------------------
 
-* Hold ``rst_n`` low for at least 40 ns with ``clk`` and ``host_clk`` running, at power-up and at every later reset. ``test_mode``, ``scan_en`` and ``bist_en`` must be low for functional use.
-* The host may reset its link alone with ``host_rst_n`` (at least 40 ns). Motion and the servo continue, and the host resends its last completely sent point and every packet started after it, as :doc:`interface` describes.
-* ``host_ready`` stays low for the first 8 to 16 ``host_clk`` edges after either reset. The first byte goes at the first ``host_clk`` edge with ``host_ready`` high.
-* For a memory test, set ``bist_en`` and pulse ``rst_n``, wait for ``bist_done``, read ``bist_fail``, then clear ``bist_en`` and pulse ``rst_n`` again. ``bist_done`` rises 10,250 core cycles after the release, and the test erases the point ring.
-* ``fault_n`` is low during BIST and after any enabled status event. It asks the board to disable the gate drivers, and the PWM outputs follow it low one core cycle later.
+The host link is a byte stream with no length or checksum, so the host resets it whenever it loses
+track of what the chip took, and the chip drops whatever it had not completed. The host recovers as
+follows.
 
-Scan
+#. Drive ``host_rst_n`` low for at least 40 ns. ``host_ready`` falls at once.
+#. Release ``host_rst_n`` and wait for ``host_ready`` high. The window in host clock edges is given
+   in :doc:`interface`.
+#. Resend, in order, the last point packet that was sent completely and every packet started after
+   it. If no point was sent completely since ``rst_n``, resend every packet since ``rst_n``.
+#. Clear ``PACKET_CUT`` with FAULT_CLEAR if the fault mask enables it.
+
+A resent point that had already reached the ring has the same SEQ and is dropped with no status,
+and one that had not is written with no ``SEQ_GAP``. A resent configuration packet is written
+twice, which changes nothing except that a repeated FAULT_CLEAR clears the status again. The same
+procedure recovers a full ring that blocks a configuration packet. The link reset drops the point
+waiting for room and keeps the ring, and the host then sends the configuration first and the point
+after it.
+
+BIST
 ----
 
-The chip has eight scan chains in four shift groups, entered from ``host_data[7:0]`` and leaving on ``pwm[7:0]``, with the chain-to-group map in :doc:`pinout`.
-The scan stage writes the chain lengths and the shift order of every flop with the build (``build/scan/chains.txt`` and ``build/scan/chain_order.txt``).
-Set ``test_mode`` high, drive ``scan_en`` high to shift and low to capture.
-Each group shifts once every four core cycles, so a chain of n registers needs 4n core cycles to load.
-The tester must not expect an output change on ``pwm[k]`` except in the core cycles of its own group.
+The memory BIST tests all six SRAM macros in parallel with a March C- sequence.
 
-``scan_en`` is sampled once per four-cycle round, at every fourth core edge counted from the release of ``rst_n``, which in shift is the edge of group 1.
-The tester changes it within 20 ns after such an edge, like the scan-in pins of group 1, and it is taken at the next one.
-Shift then starts and capture falls at known core edges, as :doc:`interface` describes.
+#. Hold ``bist_en`` high and ``test_mode`` low, and pulse ``rst_n``. ``bist_en`` is sampled at the
+   release and changes nothing later.
+#. Wait for ``bist_done``, which rises at a fixed core edge after the release (see
+   :doc:`interface`), and read ``bist_fail``. A high ``bist_fail`` means that some macro returned a
+   wrong bit, and it does not say which.
+#. While BIST runs, ``fault_n`` is low, every PWM output is low, ``host_ready`` is low and no serial
+   frame starts, so the board's gate drivers stay disabled.
+#. Clear ``bist_en`` and pulse ``rst_n`` again before functional use. The test erases the point
+   ring.
 
-The macros are not held off in capture.
-Their enables and ``A_BIST_EN`` come from scanned registers, so a capture edge can access a macro, and the registers behind ``DOUT`` capture data that a pattern generator must treat as unknown.
+Scan test
+---------
 
-Not yet signed off
-------------------
+The chip has eight scan chains in four shift groups, entered from ``host_data[7:0]`` and leaving on
+``pwm[7:0]``. The tester holds ``test_mode`` high and ``bist_en`` low, releases ``rst_n`` and then
+keeps it high. ``scan_en`` is sampled once every four core cycles. While it is high the four groups
+shift in turn, each once every 40 ns, and when it is taken low the round completes and every group
+captures on one common core edge. The chain map, the chain lengths and the exact edges of sampling,
+shift and capture are in :doc:`pinout`. The scan stage
+writes the lengths and the shift order of every flop with each build (``build/scan/chains.txt`` and
+``build/scan/chain_order.txt``).
 
-The first full sign-off run has not been made.
-The furthest runs so far are the placement of commit aaa7eaf (run record "Placed timing after the interpolator adder fix"), with ideal clocks at the slow corner, and the first clock tree on an earlier netlist (run record "First clock tree").
+Output timing at the pads
+-------------------------
 
-=====================================  ============================
-Item                                   Placement of commit aaa7eaf
-=====================================  ============================
-``LANES``                              1
-cells after synthesis                  57,675, 9,915 flip-flops
-utilization                            50%
-setup WNS                              -0.17 ns
-setup TNS                              -7.19 ns
-global-route overflow                  0
-scan chains                            1,236 to 1,240 flops
-=====================================  ============================
+The outputs are registered and drive their pads with no logic after the register. The budgets are
+the specification's, and the figures are the sign-off timing of the run of 02bbfc8 on extracted
+parasitics with 5% OCV, at the slow corner with maximum RC and at the fast corner with minimum RC.
+The latest arrival is the budget less the 0.3 ns setup uncertainty and the worst slack. The
+earliest column is the hold slack against a minimum delay of 0 ns, so no output changes sooner
+after its clock pad edge.
 
-The cell count includes the pads and macros (run record "Cell counts and the lane count").
-On the earlier netlist, with the chains at 1,223 to 1,250 flops, the best clock tree gave 4.00 ns of insertion (limit 3.5 ns) and 3.77 ns of spread over all registers (skew limit 0.8 ns), before hold repair.
+=========================================  ===========  ===============================  ===========================  ======================
+Outputs                                    Modes        Budget                           Latest, slow corner          Earliest, fast corner
+=========================================  ===========  ===============================  ===========================  ======================
+``pwm``, ``adc_cnv``, ``enc_cs_n``,        func, bist,  12 ns from the ``clk`` pad to    9.67 ns (``pwm[9]``)         2.63 ns (``pwm[3]``)
+``fault_n``, ``bist_done``, ``bist_fail``  capture      the output pad
+``adc_sclk``, ``enc_sclk``                 func, bist   12 ns from the ``clk`` pad       8.31 ns and 8.16 ns (1)      not measured
+``adc_sclk``, ``enc_sclk``                 capture      12 ns from the ``clk`` pad       8.40 ns (``adc_sclk``)       2.84 ns (``enc_sclk``)
+``host_ready``                             func, bist   10 ns output delay on            6.79 ns after the            2.08 ns
+                                                        ``host_clk`` at the pin          ``host_clk`` pad
+``host_ready``                             capture      12 ns from the ``clk`` pad       9.11 ns                      3.05 ns
+every output                               shift        20 ns in the 40 ns group period  slack 10.64 ns (``pwm[9]``)  2.39 ns (``pwm[3]``)
+=========================================  ===========  ===============================  ===========================  ======================
 
-The following are open.
+(1) The serial clocks are clock sources in func and bist, so the sign-off command does not time
+them there, and ``make check-layout`` measures the path from the ``clk`` port to the output pad at
+the slow corner on the flow's own extraction.
 
-* Setup timing, which misses by 0.17 ns after placement in the interpolator's result write (``sum_amount`` to ``position`` and ``weighted_basis``), and timing of every mode at the slow and fast corners with extracted parasitics.
-* The reset net, which reaches about 9,900 registers through chains of ``sg13g2_buf_1`` with thin recovery slack (+0.14 ns at placement).
-* Clock insertion and skew, which the first tree missed. Since the shift groups are balanced by register blocks rather than regions, each group spans the whole core, and the tree has to be reworked for that.
-* Hold repair and the shift and capture timing on the tree, which were not run.
-* The shift constraints, which still bound ``scan_en`` at 10 ns as an asynchronous input, although the RTL now samples it once per round.
-* Hold buffer area against its 8% limit.
-* Static IR drop for workloads (a) and (b).
-* DRC and LVS of the final GDS.
-* The scan shift and BIST simulations on the final netlist.
-* The macro access on the capture edge described under Scan, which is left in the RTL and must be masked in the patterns.
-* The setpoint and ADC-to-PWM figures of the sustained workload.
+On the ``host_ready`` path of the same run the pad itself takes 4.90 ns and leaves a 3.75 ns
+transition into the 10 pF load at the slow corner.
+
+State of the run of 02bbfc8
+---------------------------
+
+The design is not signed off. The latest full run, ``make signoff`` from a clean clone of commit
+02bbfc8 (record ``runs/full_run_02bbfc8.rst``), ended ``SIGNOFF FAIL`` with the misses below. Each
+miss of the sign-off command stands in ``signoff/pending`` with its figure and cause. Timing is at
+the slow corner with maximum RC and 5% OCV unless the row says otherwise.
+
+=============================  ===================  ============================================================  ======
+Item                           Limit                Run of 02bbfc8                                                Status
+=============================  ===================  ============================================================  ======
+setup, func, bist and capture  0 ns                 -0.407 ns at 5 endpoints, interpolator operation select       open
+setup, shift                   0 ns                 +0.379 ns                                                     met
+hold, func and capture         0 ns                 -0.611 ns slow, -0.332 ns typical, -0.206 ns fast, at         open
+                                                    ``segment_ram`` data inputs
+hold, shift                    0 ns                 -0.086 ns fast, ``scan_en`` to ``scan_request``               open
+hold, bist                     0 ns                 +0.088 ns fast                                                met
+clock skew across all groups   0.8 ns               0.88 ns slow, 0.57 ns fast (``make check-layout``)            open
+clock insertion from the pad   3.5 ns               3.34 ns (``make check-layout``)                               met
+hold buffers                   8% of cell area      3.14% (``make check-layout``)                                 met
+clock slew, typical corner     150 ps               328 ps at 5 register clock pins                               open
+slew and load                  Liberty and SDC      10 slew and 16 load pins at slow, ``point_ram0`` clock pins   open
+setpoint delivery              128 cycles           108 cycles (testbench run ``workload``)                       met
+ADC-to-PWM latency, one lane   112 cycles           84 cycles (testbench run ``workload``)                        met
+BIST                           done, no fail        ``bist_done`` at the specified edge, ``bist_fail`` low, on    met
+                                                    RTL and final netlist
+static IR drop                 1.6% per rail        within the limit for both workloads (:doc:`specification`)    met
+scan chains                    8, within 5%         0.32%, lengths in :doc:`pinout`                               met
+utilization                    52%, planned         53.5% of the core in cells and macros                         report
+routing, antennas, LVS         clean, match         no violation, LVS match                                       met
+DRC                            kit deck, no waiver  1,924 fill squares off the 5 nm grid, every density rule met  open
+gate-level testbench runs      pass                 all eight runs pass on the synthesized and final netlists,    met
+                                                    each from four start states
+netlist scan, BIST and reset   pass                 pass, and every bad case of their self-test caught            met
+=============================  ===================  ============================================================  ======
+
+The fill has changed since the run of 02bbfc8 to put every square on the grid, and the sign-off
+DRC deck has not run in full on the new fill (run records in ``runs/``). The kit's fast Liberty of
+the SRAM macros is characterized at -55 C and stands in for the -40 C fast corner, so the fast
+hold figures of paths that end at a macro are estimates.

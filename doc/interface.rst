@@ -129,7 +129,7 @@ A config packet writes one 32-bit register.
 Unused addresses and unused bits are ignored.
 The register takes its new value at the second core edge after the cycle in which the decoder takes the last byte of the packet.
 The AXIS words are held in the servo lane, which registers the write at its input and decodes the address itself, so an AXIS word takes its value one edge later, at the third edge.
-A write while motion or the servo is running is allowed and acts at once. A servo parameter written during a current-loop run can reach the later axes of that run only.
+A write while motion or the servo is running is allowed. When each register takes effect in a running chip is listed under When requests meet.
 
 =====================  ========================  ===========================================================================  ========
 Address                Name                      Bits                                                                         Reset
@@ -145,7 +145,6 @@ Address                Name                      Bits                           
 =====================  ========================  ===========================================================================  ========
 
 A write to CONTROL sets MOTION_EN and SERVO_EN from bits 0 and 1 every time, so a fault clear must repeat the enables that are wanted.
-The planner samples FEED, ACCEL, JERK and MOTION_EN at each setpoint tick.
 FAULT_CLEAR is not stored.
 Writing it as 1 clears the sticky status, and an event in the same cycle is kept.
 
@@ -273,18 +272,7 @@ Scan at the ports
 -----------------
 
 Scan test runs with ``test_mode`` high from before the release of ``rst_n``.
-After the release the phase controller is idle with every group clock stopped, and its round counter steps at every core edge.
-Core edges are counted from the release. Edge 1 is the first core edge that sees ``rst_n`` high, which is the first edge after the pin rises or the second when the first misses recovery.
-The tester should therefore release ``rst_n`` soon after a core edge, so that the next edge is edge 1.
-
-* ``scan_en`` is taken only at edges 4m (m = 1, 2, ...), once per four-cycle round. In shift these are the edges at which group 1 pulses.
-* The tester changes ``scan_en`` at most 20 ns after an edge 4m, as it does the scan-in pins of group 1, and holds it until the next edge 4m, which takes it.
-* Shift starts when ``scan_en`` high is taken at edge 4m. Group 0 pulses at edge 4m + 3, and group g at 4m + 3 + 4n + g from then on.
-* Shift ends when ``scan_en`` low is taken at edge 4m. Group 1 still shifts at that edge and groups 2 and 3 at 4m + 1 and 4m + 2, which completes the round, no group pulses at 4m + 3, and all four groups capture at 4m + 4.
-* Every group then stays stopped until ``scan_en`` high is taken. The capture edge 4m + 4 is itself a sampling edge, so with ``scan_en`` already high again there, shift resumes with group 0 at 4m + 7.
-* Chain k shifts at the edges of group k / 2. It takes ``host_data[k]`` at those edges and shows its last bit on ``pwm[k]``, each with 20 ns of the 40 ns group period at the pins.
-
-A change of ``scan_en`` between two sampling edges has no effect until the next one, so the start of shift and the capture edge are both known to the core cycle.
+The procedure at the pins, with the sampling edges of ``scan_en``, the shift edges of each group and the one common capture edge, is given with the chain map in :doc:`pinout`.
 
 Resets
 ------
@@ -303,11 +291,9 @@ The outputs take their reset values at once, the ring is emptied, the configurat
 * ``host_ready`` rises once ``host_rst_n`` is high again and the core has acknowledged the flush, and never sooner than four ``host_clk`` cycles after the flush.
 
 Up to 16 FIFO bytes, the pad register, the decoder's input register and a waiting point can be lost, which may cover more than the last packet.
-After ``host_ready`` rises again the host therefore resends, in order, the last point packet that it sent completely and every packet that it started after that point.
-If no point was sent completely since ``rst_n``, it resends every packet since ``rst_n``.
+The host therefore resends from the last point packet that it sent completely, as :doc:`integration` describes.
 A completely sent point is 42 bytes, more than the link can hold, so every packet before it has been taken by the decoder.
 The resent point is then either a duplicate, dropped with no status, or the next SEQ, written with no ``SEQ_GAP``.
-A resent configuration packet is written twice, which changes nothing except that a repeated FAULT_CLEAR clears the status again.
 
 Each reset must be held low for at least 40 ns with ``clk`` and ``host_clk`` running.
 ``host_ready`` is low at the first eight ``host_clk`` edges after the later of the two releases, which the flush handshake needs (two edges each for the link reset release, the acknowledge, its withdrawal and the two output registers), and high by the 16th, except in BIST.
@@ -316,27 +302,115 @@ The host may drive ``host_valid`` from the first ``host_clk`` edge after a relea
 When requests meet
 ------------------
 
-======================================================================  ======================================================================================================================================================================
-Situation                                                               Outcome
-======================================================================  ======================================================================================================================================================================
-host offers a byte with the FIFO full                                   ``host_ready`` is low and the byte is not taken
-ring full (1,024 points) with a point complete                          the point waits and the decoder stops taking bytes. The chip takes 17 more bytes (16 in the FIFO, one in the decoder input register) and then holds ``host_ready`` low
-config packet behind a waiting point                                    it waits too. ``host_rst_n`` drops the point and keeps the ring, then the host sends the config first and resends the point
-ring empty, or fewer than four points                                   the setpoint holds at zero speed, no status
-point retired in the cycle the ring is full                             the space is usable from the next cycle
-point write and retire in one cycle                                     both pointers step, the count is unchanged
-interpolator read and decoder write (point RAMs)                        the read is granted and the write waits a cycle
-decoder write and planner read (``segment_ram``)                        the write is granted and the read is refused for that cycle
-``speed_ram`` port A read and port B write, same address, same cycle    the read returns the written value, and the macro is written as usual
-port B write in cycle n, port A read in n+1                             the read returns the new value
-port A read in cycle n, port B write in n+1                             the read returns the old value
-forward read and backward-pass step on a junction                       order free, both values keep the forward pass within the limits
-backward pass reaching the executing segment                            it stops at the junction after the one the forward pass has committed to
-backward-pass write and forward read, one junction, one cycle           never happens, because the backward pass issues only in cycles the forward pass leaves free
-FAULT_CLEAR and a status event in one cycle                             the event is kept
-``bist_en`` changed outside reset                                       ignored until the next ``rst_n``
-host traffic in BIST                                                    refused, ``host_ready`` stays low
-``rst_n`` during a packet, frame or BIST                                everything stops at once, the packet is lost and the frame is cut
-``host_rst_n`` during a packet                                          the packet is dropped and flagged, the ring and motion continue
-``host_rst_n`` and ``rst_n`` together                                   ``rst_n`` decides, the result is a chip reset
-======================================================================  ======================================================================================================================================================================
+The tables give the outcome wherever two requests can meet on one address or resource, or state that the order is free.
+Cycles are core cycles.
+
+Host link and decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+================================================================  ==========================================================================
+Situation                                                         Outcome
+================================================================  ==========================================================================
+host offers a byte with the FIFO full                             ``host_ready`` is low and the byte is not taken
+ring full (1,024 points) with a point complete                    the point waits and the decoder stops taking bytes. The chip takes 17 more
+                                                                  bytes (16 in the FIFO, one in the decoder's input register) and then
+                                                                  holds ``host_ready`` low
+configuration packet behind a waiting point                       it waits too. ``host_rst_n`` drops the point and keeps the ring, and the
+                                                                  host then sends the configuration first (:doc:`integration`)
+point whose SEQ equals that of the last point written             dropped with no ring write and no status
+``host_rst_n`` during a packet                                    the packet is dropped and flagged, the ring and motion continue
+``host_rst_n`` in the cycle in which a complete point is written  the point is kept, and ``PACKET_CUT`` is set only if other bytes were
+                                                                  dropped
+``host_rst_n`` and ``rst_n`` together                             ``rst_n`` decides, the result is a chip reset
+``host_rst_n`` during BIST                                        the link stays closed until the next ``rst_n``
+``host_rst_n`` in test mode                                       no effect
+host traffic in BIST                                              refused, ``host_ready`` stays low
+``rst_n`` during a packet, frame or BIST                          everything stops at once, the packet is lost and the frame is cut
+================================================================  ==========================================================================
+
+Point ring and memories
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================================================  ==========================================================================
+Situation                                                           Outcome
+==================================================================  ==========================================================================
+decoder write and interpolator read of the point RAMs in one cycle  the read is granted, and the write waits for the first cycle without an
+                                                                    interpolator read. The interpolator reads the four points of a set in
+                                                                    consecutive cycles, so the write waits at most four cycles
+decoder write and interpolator read of one point address            never happens. The decoder writes at the ring write pointer, outside the
+                                                                    ring, and the interpolator reads only the four points of the executing
+                                                                    segment, which stay in the ring until the segment is retired
+point write and retire in one cycle                                 both pointers step, the count is unchanged
+retire in the cycle in which the ring is full                       the freed space takes a write from the next cycle
+ring empty, or fewer than four points                               the setpoint holds at zero speed, no status
+decoder write and planner read of ``segment_ram`` in one cycle      the write is granted, the read is refused and repeated in a later cycle
+forward-pass and backward-pass reads in one cycle                   the forward pass is granted. The backward pass issues only in cycles in
+                                                                    which the forward pass requests neither port
+``speed_ram`` port A read and port B write, one address, one cycle  the read returns the written value, and the macro is written as usual. The
+                                                                    planner never does this (assertions in ``lmc_planner`` and
+                                                                    ``lmc_sram_2p``), so only the unit testbench reaches it
+port B write in cycle n, port A read of that address in n+1         the read returns the new value
+port A read in cycle n, port B write of that address in n+1         the read returns the old value
+forward read and backward-pass step on one junction                 order free, both values keep the forward pass within the limits
+backward pass reaching the executing segment                        it stops at the junction after the one the forward pass has committed to
+segment written while a backward pass runs                          the next pass takes it and starts again from the newest segment
+setpoint tick while the forward pass still computes its step        never happens, a step takes at most about 580 cycles of the 4,000
+                                                                    between ticks (assertion in ``lmc_planner``)
+setpoint tick while the interpolator still computes a set           never happens, a set is valid 108 cycles after its tick (assertion in
+                                                                    ``lmc_interpolator``)
+==================================================================  ==========================================================================
+
+Configuration writes while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write lands at the edge given under Configuration registers, and the unit that uses the register then acts as follows.
+
+=========================================================  =========================================================================
+Register written                                           Takes effect
+=========================================================  =========================================================================
+FEED, ACCEL, JERK, MOTION_EN                               at the next setpoint tick, where the planner samples them
+SETPOINT_DEADLINE                                          at the next setpoint tick. A value of 0 raises ``SETPOINT_OVERRUN`` at
+                                                           every tick
+ADC_LEAD                                                   one cycle after the register changes. An ADC frame starts whenever the
+                                                           carrier phase reaches the start point of the current value and no ADC
+                                                           frame runs, so a write can drop the frame ahead of one peak, which raises
+                                                           ``COMPARE_MISSED`` while the servo is enabled, or start a second frame in
+                                                           one half carrier
+CONTROL with SERVO_EN low                                  the PWM outputs fall at the next edge, and the shadow and active
+                                                           compares are cleared
+FAULT_MASK                                                 ``fault_n`` follows one cycle after the register changes
+AXIS word                                                  each product reads the word in its operand-select cycle, so the products
+                                                           selected after the change use the new value, which can include later
+                                                           axes of a current run in progress
+CONTROL with FAULT_CLEAR, and a status event in one cycle  the event is kept
+``bist_en`` changed outside reset                          ignored until the next ``rst_n``
+=========================================================  =========================================================================
+
+Lanes and PWM
+~~~~~~~~~~~~~
+
+=============================================================================  =======================================================================
+Situation                                                                      Outcome
+=============================================================================  =======================================================================
+setpoint set arriving during an outer-loop run                                 the run finishes on the copy that it took at its start, and the new set
+                                                                               serves the next run
+current-loop products and angle or outer-loop products on the lane multiplier  the current loop is granted, the others wait for free slots
+compare offered in the cycle before a peak edge                                it loads at the following peak
+compare offered in the cycle after ``adc_valid``                               it enters the shadow register but does not count as newer than that
+                                                                               frame for ``COMPARE_MISSED``
+ADC or encoder frame start while a frame of the same port runs                 ignored
+=============================================================================  =======================================================================
+
+BIST and test
+~~~~~~~~~~~~~
+
+=========================================  ========================================================================
+Situation                                  Outcome
+=========================================  ========================================================================
+BIST and functional requests to one macro  every functional request is refused while ``bist_mode`` is set, and the
+                                           BIST ports are idle outside BIST. ``A_BIST_EN`` changes only with every
+                                           enable low in the cycle before and the cycle after
+scan shift and the macro ports             every enable, functional and BIST, is forced low
+capture edge and the macro ports           the enables come from scanned registers, so the edge can access a macro,
+                                           and the read registers behind ``DOUT`` must be treated as unknown
+=========================================  ========================================================================

@@ -28,28 +28,36 @@ The data moves through the core in one direction, and the floorplan follows it f
 Units
 -----
 
-The planned counts are the estimates at two lanes, which total about 33,000 cells.
-The measured counts are for one lane and come from a synthesis that maps each unit on its own (run record "Cell counts and the lane count").
-They total 38,834 and show the proportions only, because the flow's flat synthesis of commit aaa7eaf gives 57,675 cells with pads and macros, 9,915 of them flip-flops.
+The counts below are for one lane, the built configuration.
+They come from a synthesis of the frozen RTL that keeps the hierarchy and maps each unit on its own (run record "Cell counts and the lane count").
+That synthesis totals 38,834 cells, fewer than the flow's flat synthesis, so the counts give the proportions of the units rather than their exact size.
+The flow's synthesis in the run of 02bbfc8 gives 57,651 cells by the sign-off command's count, 9,915 of them registers, within the specification's ceiling of 64,000 cells.
 
-=========================  ========  ==============================================================  =============  ========
-Module                     Clock     Function                                                        Planned cells  Measured
-=========================  ========  ==============================================================  =============  ========
-``lmc_host_link``          host      pad registers, ``host_ready``, FIFO write side, link reset      600            581
-``lmc_packet_decoder``     core      point and configuration packets, SEQ check                      900            546
-``lmc_config``             core      mode and motion registers, sticky status, ``fault_n``           1,500          306
-``lmc_point_buffer``       core      ring pointers, memory arbitration, SRAM wrappers                500            567
-``lmc_planner``            core      backward pass, forward pass, jerk-limited profile               3,000          4,364
-``lmc_interpolator``       core      basis evaluation, weight division, parameter advance            7,000          13,447
-``lmc_servo_lane``         core      current, velocity and position loops, axis parameter words      8,000 each     14,875
-``lmc_capture``            core      ADC and encoder receivers, serial clocks                        1,200          1,417
-``lmc_pwm``                core      carrier, shadow and active compares, fault shutdown             1,300          2,213
-``lmc_mbist``              core      March C- through the SRAM BIST ports                            800            448
-``lmc_clock_reset``        both      group clock gates, shift phase, reset synchronizers             200            70
-=========================  ========  ==============================================================  =============  ========
+======================  =====  ==========================================================  ======
+Module                  Clock  Function                                                    Cells
+======================  =====  ==========================================================  ======
+``lmc_host_link``       host   pad registers, ``host_ready``, FIFO write side, link reset  581
+``lmc_packet_decoder``  core   point and configuration packets, SEQ check                  546
+``lmc_config``          core   mode and motion registers, sticky status, ``fault_n``       306
+``lmc_point_buffer``    core   ring pointers, memory arbitration, SRAM wrappers            567
+``lmc_planner``         core   backward pass, forward pass, jerk-limited profile           4,364
+``lmc_interpolator``    core   basis evaluation, weight division, parameter advance        13,447
+``lmc_servo_lane``      core   current, velocity and position loops, axis parameter words  14,875
+``lmc_capture``         core   ADC and encoder receivers, serial clocks                    1,417
+``lmc_pwm``             core   carrier, shadow and active compares, fault shutdown         2,213
+``lmc_mbist``           core   March C- through the SRAM BIST ports                        448
+``lmc_clock_reset``     both   group clock gates, shift phase, reset synchronizers         70
+======================  =====  ==========================================================  ======
 
-The plan kept the servo gains in ``lmc_config``.
+The plan estimated about 33,000 cells at two lanes, with 8,000 for each lane and 7,000 for the interpolator.
+The first synthesis of each unit came out well above that, and one lane put the core nearest the planned size, so ``LANES`` was set to 1.
+The lane and the interpolator are each about twice their plan, mainly in their multipliers, in the interpolator's copy of the four control points (892 flip-flops) and in the lane's state for its six axes.
+Both grew further after that to meet the 10 ns clock: the lane took a result register and one-hot operand selects, and the interpolator keeps the generate and propagate nets of its prefix adders through ABC (see Setpoint deadline).
+The decoder and the BIST controller came out smaller than their plans of 900 and 800 cells.
+
+The plan also kept the servo gains in ``lmc_config``.
 The 48 axis words (1,152 bits) are now held in the lanes, which decode the configuration writes themselves, because that takes their 1,152 wires off the macro rows, together with the 1,152 flip-flops that would register them at the lane end (see Channels).
+The words were part of the 1,500 cells planned for ``lmc_config``, so that unit came out far smaller than its plan and the lane larger.
 ``lmc_config`` holds the mode, motion and fault registers only.
 
 Every kit cell that the RTL names sits in one of the wrappers ``lmc_sram_1p``, ``lmc_sram_2p``, ``lmc_clock_gate``, ``lmc_clock_mux`` and ``lmc_sync``, or is a pad instance in ``lydney_mc``.
@@ -68,7 +76,7 @@ Instance                            Macro                                     Co
 The read path sets the memory timing.
 Clock to ``DOUT`` is 7.3 ns for the single-port macro and 7.5 ns for the two-port macro at the slow corner, so every ``DOUT`` goes straight into a register placed at the macro pin edge.
 An address presented in cycle 0 gives valid read data in cycle 2.
-``A_DLY`` and ``B_DLY`` are tied high and the byte masks are all ones.
+``A_DLY`` and ``B_DLY`` are tied high, and the byte mask of every write port is all ones.
 
 The single-port macros are never read and written in one cycle because the point buffer grants one access per cycle.
 An interpolator read of the point memories always wins, and the decoder write waits.
@@ -352,7 +360,7 @@ The position and velocity loops and the angle update run in the multiplier's fre
 Both the setpoint time and the ADC-to-PWM latency are measured at the ports.
 The testbench run ``workload`` searches ``ADC_LEAD`` and ``SETPOINT_DEADLINE`` for the tightest settings that miss no compare update and raise no overrun, checks that one cycle less fails, and prints them as the figures ``adc_pwm_cycles`` and ``setpoint_cycles`` with ``lanes``.
 The sign-off goals hold the largest of them to 128 cycles and to 4 + 108 / ``LANES``.
-At commit 73a9c4d the run gives 108 setpoint cycles and 84 ADC-to-PWM cycles at one lane.
+The figures of the latest run are in the state table of :doc:`integration`.
 
 Floorplan
 ---------
@@ -406,6 +414,22 @@ Moving row C down by 120.96 um for one lane emptied the south band further, beca
 We therefore keep the heights above, and the empty east half of the south band stays the slot of a second lane.
 Rows A and B face away from each other and share an 11.30 um gap, and every edge that faces logic has a 20 um halo.
 Row A is as tall as ``speed_ram``. ``segment_ram`` is aligned with it at the bottom, so its pins sit 48.91 um lower.
+
+The macro positions are the ``macro_plan`` of ``flow/config.tcl``, lower-left corners in core coordinates on the site and row grid.
+The core origin lies at 362.88, 362.88 um on the die.
+The floorplan stage finds each macro by its instance name, places it there as fixed, cuts the rows under it with the 20 um halo, and puts a soft blockage over the middle channel between the two columns.
+The floorplan check (``make check-floorplan``) holds the placed macros to these positions and orientations.
+
+===============  ===  =================================  ===========  ========
+Instance         Row  Lower-left corner in the core, um  Orientation  Pin edge
+===============  ===  =================================  ===========  ========
+``segment_ram``  A    342.24, 1,708.56                   MX           north
+``speed_ram``    A    1,187.04, 1,708.56                 MX           north
+``point_ram0``   B    342.24, 1,360.80                   R0           south
+``point_ram1``   B    1,187.04, 1,360.80                 R0           south
+``point_ram2``   C    342.24, 582.12                     MX           north
+``point_ram3``   C    1,187.04, 582.12                   MX           north
+===============  ===  =================================  ===========  ========
 
 The lanes run west to east in the south band, from the capture registers at the west pads to the compare registers at the east pads, so no lane wire crosses a macro.
 The 48 axis parameter words (1,152 bits) are used only by the lanes, so each lane decodes the configuration writes and holds the words of its own axes.
@@ -484,28 +508,38 @@ Metal1             horizontal  0.44, every row         follow-pins of the standa
 =================  ==========  ======================  ==========================================
 
 The ring sits in the gap between the core and the pads and joins the ten core supply pads.
-VDD and VSS stripes alternate, so each net has a stripe every 151.2 um on each top layer.
+Each net has a stripe every 75.6 um on each top layer, and the VDD and VSS stripes alternate 37.8 um apart.
 The Metal5 straps cross the macros' upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and rise to TopMetal1.
-Their 30 um pitch leaves most Metal5 tracks over the macro rows to west-to-east wires.
-Signals use Metal1 to Metal5 only.
+Each net has a strap every 30 um, which leaves most Metal5 tracks over the macro rows to west-to-east wires.
+Signals use Metal2 to Metal5, within the Metal1 to Metal5 that the specification allows.
 
-The static drop on each rail must stay within 2% at 1.25 times the workload power.
-Static drop scales with current, so the sign-off limit at the workload's own power is 2% / 1.25 = 1.6%.
+With the kit's sheet resistances (TopMetal1 0.021 ohm/sq, TopMetal2 0.0145 ohm/sq), one net's stripes act as a sheet of 0.021 x 75.6 / 3 = 0.53 ohm/sq upright and 0.0145 x 75.6 / 3 = 0.37 ohm/sq across.
+A Metal1 rail between two stripes drops well under 1 mV.
+The grid was laid out from these figures, and the sign-off IR analysis of the two workloads is its measure.
+
+The specification limits the static drop on each rail to 2% at 1.25 times the power of each workload.
+The grid is resistive and the cells draw their current at a fixed rail voltage, so the drop is proportional to the power, and at 1.25 times the power it is 1.25 times the drop at the power itself.
+The sign-off analysis solves the grid at the power that the sign-off power analysis measures for the workload, so its limit there is 2% / 1.25 = 1.6% (``ir_drop_pct`` in ``signoff/lydney_mc.limits.toml``).
+The analysis runs at the typical corner's 1.2 V, where 1.6% is 19.2 mV.
 The chip is one level, so the whole limit belongs to it.
 
-We estimate the grid's capacity from the kit's sheet resistances (TopMetal1 0.021 ohm/sq, TopMetal2 0.0145 ohm/sq).
+Two workloads are analysed, both runs of the top-level testbench whose activity the sign-off power check counts over a marked window.
 
-* One net's stripes act as a sheet of 0.021 x 151.2 / 3 = 1.06 ohm/sq upright and 0.73 ohm/sq across. Fed from the ring and loaded evenly over the core, this sheet drops about 0.067 ohm per ampere at the core centre.
-* The longest ring stretch between two VDD pads, from the east pad to the north pad (about 3.2 mm of ring), adds about 0.039 ohm per ampere at its midpoint.
-* A Metal1 rail between two stripes drops well under 1 mV and is neglected.
-
-At 1.08 V the 1.6% limit is 17.3 mV, which the grid reaches at about 160 mA of core current (about 0.17 W).
-The estimate takes the core current as uniform, and the sign-off IR analysis of the two workloads replaces it.
-
-Two workloads are analysed, both runs of the top-level testbench on the final netlist.
-
-* Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` fills the ring to 1,020 of its 1,024 points while motion and the servo run, so that the last passes walk the whole buffer, and marks the window from about half full to full.
+* Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. It marks a window of 20 half carriers (400 us).
 * Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
+
+The table gives the result of the run of 02bbfc8.
+The power is the sign-off power check's total at the typical corner, and the grid power is the share that the IR analysis draws from VDD, without the pads' own current.
+The last column scales the VDD drop to 1.25 times the power, for comparison with the 2% of the specification.
+
+========  =====  ===================================  ========  ==========  ===============  ===============  ========================
+Workload  Mode   Activity                             Power     Grid power  Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power
+========  =====  ===================================  ========  ==========  ===============  ===============  ========================
+a         func   testbench run ``workload``, seed 1,  93.96 mW  93.6 mW     9.86 mV, 0.82%   9.38 mV, 0.78%   1.03%
+                 520,135 to 920,135 ns
+b         shift  testbench run ``shift``, seed 7,     52.47 mW  39.3 mW     3.96 mV, 0.33%   3.67 mV, 0.31%   0.41%
+                 115 to 82,045 ns
+========  =====  ===================================  ========  ==========  ===============  ===============  ========================
 
 The candidate shift patterns are ranked by the weighted transition count of their scan-in vectors, since the vector with the highest weighted transitions gives the peak scan-in power (Test Data Compression and Power Reduction Using Similarity Based Reordering Technique for Wireless Systems, Section 3.7).
 For a chain vector of length l, with bit 1 shifted in first, each transition between bits j and j+1 is weighted by l - j, and the count of a pattern is the sum over the eight chains.
@@ -521,17 +555,9 @@ The design is full scan with clock gating, inserted by the flow with ``sg13g2_sd
 * The plan let the groups follow regions (the two lane sides, the interpolator band and the north band). Whole units were too coarse for that, because the lane alone holds about 4,300 flip-flops against a share of about 2,480, and the first placement gave chains of 216 to 2,357 flops (run record "First placement and the restated core").
 * The groups are therefore balanced by register blocks, and ``lmc_core`` alone sets the group of every block. The lane and the interpolator take two group clocks each.
 
-=======  ======================================================================================
-Group    Register blocks (one lane)
-=======  ======================================================================================
-0        capture unit, lane input registers and held setpoints, the other 39 axis words
-1        lane sequencer, multiplier and write-back, PWM, one axis word
-2        interpolator, point buffer, BIST, two axis words
-3        interpolator point store and divider, host link, decoder, configuration, planner, six axis words
-=======  ======================================================================================
+The group of every block, with the resulting chain lengths, is in the chain table of :doc:`pinout`.
 
 * The 48 axis words, taken in address order, make the fine adjustment. Other lane counts need a new assignment.
-* At commit aaa7eaf the chains are 1,236 to 1,240 flops long, 0.32% apart (floorplan check of the CI build).
 * Every group now has registers in every band, so each group's tree spans most of the core. This is the cost of the change, and it shows in the clock tree below.
 * The flow finds the group of each register by tracing its clock back to a group gate, splits the group at its median x into chain 2g (west) and chain 2g + 1 (east), and stitches each half north to south in strips that end on its PWM register.
 * Every scan register and functional clock gate hangs below exactly one group gate. The functional gates take ``scan_en_int`` on their scan enable.
@@ -541,12 +567,33 @@ Group    Register blocks (one lane)
 One tree serves all four groups.
 Its skew must stay within 0.8 ns across all groups, its insertion delay within 3.5 ns from the clock pad, and hold buffers within 8% of the cell area.
 The clock pad is at the middle of the south edge and the north band is about 2.3 mm away in the restated core, so the insertion estimated for 2 mm (3.4 to 3.6 ns) already sat at the limit.
-The tree is therefore a designed trunk up the middle channel with strong buffers.
-The four group gates and the phase controller sit at the mouth of the channel above the pad, and each group runs on a trunk of strong buffers to the centre of its sinks.
+``flow/cts.tcl`` therefore builds the top of the tree itself, as a trunk up the middle channel, and leaves only the branches below the trunks to the tree builder.
 
-The first clock tree run (run record "First clock tree") missed both limits.
-With the chains balanced at 1,223 to 1,250 flops, the best tree reached 4.00 ns of insertion and 3.77 ns of spread over all registers.
-The causes found are the weak group gate driving the first trunk stage, the unbalanced trees below the functional clock gates, and groups that span the whole core since the rebalancing.
+* Root. The ``clk`` pad net drives the four group gates and the root branch. The gates sit 8 um apart at the mouth of the middle channel, 15 um above the south edge of the core and straight above the pad, with the 13 phase controller registers beside them.
+* Trunks. Each group clock runs from its gate up the middle channel and then across to the centre of its sinks, the registers and macros below the gate, found through the functional clock gates and the host clock mux. A centre that falls on a macro row moves into the channel. Every trunk has the same number of ``sg13g2_buf_16`` stages, one per 400 um of the longest trunk plus one, spaced evenly along its path, so the trunks match in stage count whatever their length. The first stage sits beside the gate, whose own drive is weak.
+* Functional clock gates take the clock ahead of the end of their trunk, so that the deeper branches below them land with the rest. A gate with up to 64 registers below it takes the clock one stage ahead and a larger one three stages ahead, each kind of a group through its own ``sg13g2_buf_16`` driver.
+* Branches. Below the trunks, ``clock_tree_synthesis`` builds a tree on every clock net from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with leaf clusters of at most 8 sinks within 100 um, because the kit's fanout limit of 8 holds on clock nets too. ``repair_clock_nets`` then buffers the long wires that the builder leaves between its upper levels and far leaf buffers.
+* Balance. The tree builder balances each net's own tree but not the branches of one group against each other. In up to six rounds, each branch whose registers all arrive more than 0.45 ns before the latest register gets an ``sg13g2_buf_8`` at its head (run record "Clock tree balance").
+* Root branch. The phase controller must keep step with the groups that it steers, so its registers hang on a delay line of ``sg13g2_buf_16`` stages beside the pad. It starts with as many stages as a trunk and is lengthened until its median latency is within 0.05 ns of the median over all registers.
+* Clock nets route on Metal3 to Metal5. The clock tree stage then repairs setup and hold on the built tree, hold with a 30 ps margin.
+
+In test mode the host domain hangs on the trunk of group 3 through ``lmc_clock_mux``.
+In functional mode the mux selects the ``host_clk`` pad, and the host receiver's registers take their own branch from the north pad.
+
+The tree of the run of 02bbfc8 has six trunk stages per group, 62 balancing buffers and 16 stages added to the root branch (``build/cts/cts.log``).
+Its trunks, with the centres on the die, are the following.
+
+=====  =====  =======================  =========
+Group  Sinks  Centre of the sinks, um  Trunk, um
+=====  =====  =======================  =========
+0      2,479  1,520, 1,171             793
+1      2,476  1,520, 1,141             763
+2      2,488  1,568, 1,541             1,211
+3      2,473  1,520, 2,009             1,631
+=====  =====  =======================  =========
+
+The skew, insertion and hold-buffer figures of that run are in the state table of :doc:`integration`.
+The first tree, before the early gate feeds, the wire repair and the balancing rounds, missed both limits (run records "First clock tree" and "Clock tree balance").
 
 A group shifts once every 40 ns.
 Scan-in uses the host data pads and scan-out the PWM pads, each with 20 ns of the group period.
