@@ -100,7 +100,7 @@ Second review
      - The change from shift to capture did not clock all groups on one edge.
      - high
      - The phase controller drives its own ``scan_en_int`` and runs a fixed sequence with one common capture edge.
-     - ``tests/unit/clock_reset_tb.sv`` at seeds 1 and 2 ends shift in each phase of the round and checks nine capture windows, all groups pulsing once on one common edge with ``scan_en_int`` low. The capture edge is not covered on the final netlist, because ``make check-netlist`` shifts only, and testbench run ``shift``, which sign-off ``gatesim`` also runs on the netlists, ends in a capture but checks only that ``host_ready`` moves at core edges
+     - ``tests/unit/clock_reset_tb.sv`` at seeds 1 and 2 ends shift in each phase of the round and checks nine capture windows, all groups pulsing once on one common edge with ``scan_en_int`` low. On the final netlist, the ``capture`` run of ``make check-netlist`` shifts a seeded pattern into all eight chains, gives the common capture edge and shifts out, and compares every scan bit with a Verilator run of the RTL loaded with the same pattern (run of 02bbfc8: 9,902 bits, 0 mismatches). It checks one pattern only
    * - S4
      - After the acceleration limit was lowered, an early-stopping backward pass left junction speeds computed from the old limit.
      - medium
