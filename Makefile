@@ -43,17 +43,17 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl $(FLOW) F
 	$(stamp)
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb flow/place.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb flow/place.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb flow/grt.tcl flow/grt_mode.tcl flow/eco_cells.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb flow/grt.tcl flow/grt_mode.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/drt/inputs.sha: $(BUILD)/grt/$(DESIGN).odb flow/drt.tcl $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/eco.tcl flow/eco_cells.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/timing.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb flow/gds.tcl flow/stream.py flow/fill.py $(FLOW) FORCE
 	$(stamp)
@@ -89,11 +89,17 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha
 $(BUILD)/drt/$(DESIGN).odb: $(BUILD)/drt/inputs.sha
 	$(OPENROAD) -exit flow/drt.tcl 2>&1 | tee $(BUILD)/drt/drt.log > /dev/null
 
+# The routed wires are extracted in a session of their own, which never writes the database.
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	EXTRACT_DB=$(BUILD)/drt/$(DESIGN).odb EXTRACT_DIR=$(BUILD)/eco/parasitics \
+	  $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/eco/extract.log > /dev/null
 	$(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log > /dev/null
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log > /dev/null
+	for mode in shift capture bist; do \
+	  REPORT_MODE=$$mode $(OPENROAD) -exit flow/report_mode.tcl 2>&1 | tee $(BUILD)/final/report_$$mode.log > /dev/null || exit 1; \
+	done
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	$(OPENROAD) -exit flow/gds.tcl 2>&1 | tee $(BUILD)/final/gds.log > /dev/null
@@ -126,7 +132,8 @@ check-layout-selftest: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	scripts/check_layout_selftest.sh
 
 # NETLIST SIMULATIONS
-# Scan shift through every chain, BIST and a four-state reset on the final netlist, in Icarus 13.
+# Scan shift through every chain, one capture compared with the RTL, BIST and a four-state reset
+# on the final netlist, in Icarus 13 and Verilator.
 .PHONY: check-netlist check-netlist-selftest
 check-netlist: $(BUILD)/final/$(DESIGN).odb
 	scripts/netlist_checks.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/netsim all
@@ -134,6 +141,18 @@ check-netlist: $(BUILD)/final/$(DESIGN).odb
 # Each bad case in tests/cases/netlist_* must fail with its expected message.
 check-netlist-selftest: $(BUILD)/final/$(DESIGN).odb
 	scripts/netlist_checks.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/netsim_selftest selftest
+
+# HAND-OFF VIEWS
+# GDS, die LEF, Liberty per corner, netlists with and without supply ports, SPEF per corner and
+# SDC per mode in $(BUILD)/views, then the check of the views against the final database.
+.PHONY: views views-selftest
+views: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
+	$(OPENROAD) -exit flow/views.tcl 2>&1 | tee $(BUILD)/final/views.log > /dev/null
+	$(OPENROAD) -exit scripts/check_views.tcl 2>&1 | tee $(BUILD)/final/check_views.log
+
+# The check must fail on a copy of the views with the edits of tests/cases/views_broken.tcl.
+views-selftest: views
+	VIEWS_SELFTEST=1 $(OPENROAD) -exit scripts/check_views.tcl 2>&1 | tee $(BUILD)/final/check_views_selftest.log
 
 # SIGN-OFF
 # The layout to GDS, the sign-off command on both workloads and the project's own checks.

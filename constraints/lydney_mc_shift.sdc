@@ -13,9 +13,14 @@ foreach group {0 1 2 3} {
 set_case_analysis 1 [get_ports test_mode]
 # bist_en is a static pin and stays low during scan.
 set_case_analysis 0 [get_ports bist_en]
-# bist_mode is held at 0 for the functional loads it drives, which take no data while the
-# scan enable selects the chains. Note that this also leaves its own chain link untimed.
-set_case_analysis 0 [get_pins {u_core.u_clock_reset.bist_mode*/Q}]
+# bist_mode changes with the scan data during shift, while every scan flop takes its scan input
+# and no SRAM access counts. Its paths into the functional data pins of scan flops, the SRAM
+# inputs and the outputs are false in this mode, and its own scan link (SCD) stays timed.
+set bist_mode_ends [concat \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "name == D"] \
+  [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && name !~ *CLK && name !~ *DLY && name !~ *BIST_EN"] \
+  [all_outputs]]
+set_false_path -from [get_cells {u_core.u_clock_reset.bist_mode*}] -to $bist_mode_ends
 
 source [file join [file dirname [info script]] lydney_mc_common.sdc]
 

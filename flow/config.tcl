@@ -59,28 +59,37 @@ set utilization_target 52.0
 # Register outputs that the constraints hold constant in some mode.
 set held_registers {u_core.u_clock_reset.bist_mode*/Q u_core.u_clock_reset.scan_en_int*/Q}
 
+# Flow-only limits, applied by flow_limits in limits.tcl.
+set flow_max_transition 0.8
+set sram_hold_margin 0.25
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
 set trunk_buffer sg13g2_buf_16
-set trunk_step 400.0
+# A trunk stage costs about 0.12 ns, mostly the buffer's own delay, so the trunks take as few
+# stages as their wires allow. Insertion from the pad must stay within 3.5 ns.
+set trunk_step 550.0
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_buffer_distance 400.0
 set tree_cluster_size 8
 set tree_cluster_diameter 100.0
-set hold_margin 0.03
-# The ECO routes everything again, which moves hold by a few tens of picoseconds.
-set eco_hold_margin 0.1
+set hold_margin 0.05
+# The ECO times each corner as sign-off does and reroutes only the nets it changed.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
 # Gates with more registers than this behind them take the clock this many trunk stages ahead.
 set large_gate_sinks 64
 set large_gate_lead 3
 # Early branches are delayed until every register lies within the window below the latest.
 set skew_buffer sg13g2_buf_8
-set skew_window 0.45
+set sram_clock_buffer sg13g2_buf_8
+set skew_window 0.4
 set skew_step 0.12
-set skew_rounds 6
+set skew_rounds 8
 
 # ROUTING
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal3 Metal5}
 set antenna_diode sg13g2_antennanp

@@ -4,6 +4,7 @@ file mkdir $build/cts
 read_db $build/place/$design.odb
 source [file dirname [info script]]/timing.tcl
 read_sdc constraints/lydney_mc_func.sdc
+flow_limits
 source $platform/setRC.tcl
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -233,6 +234,47 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# SRAM CLOCK PINS
+# The tree builder hangs the SRAMs on one leaf that spans the macro rows, which left their clock
+# pins at 0.49 ns of slew against Liberty's 0.476. Each SRAM takes its clock from a buffer of its
+# own beside its clock pins.
+set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pins [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    dict lappend clock_pins [$net getName] $iterm
+  }
+  dict for {name iterms} $clock_pins {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set buffer [odb::dbInst_create $block $sram_master sram_clock_[incr sram_buffers]]
+    set output [odb::dbNet_create $block sram_clock_${sram_buffers}_net]
+    $output setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "cts: $sram_buffers SRAM clock buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # SKEW
 # The tree builder balances each net's own tree, but not the branches of one group against each
 # other. Each round finds the highest clock nets whose registers all lie below the window under
@@ -315,7 +357,11 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     lappend heads $net
   }
   if {![llength $heads]} break
+  # A branch far below the window takes several buffers in one round, one for each step of room
+  # above it, so that the rounds do not run out before the deepest gap is closed.
   foreach net $heads {
+    lassign [branch_span $net] low high
+    set count [expr {max(1, min(int(($latest - $high) / $skew_step), int(($floor - $low) / $skew_step) + 1))}]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set x 0
     set y 0
@@ -324,17 +370,23 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
       incr x $load_x
       incr y $load_y
     }
-    set buffer [odb::dbInst_create $block $skew_master clock_skew_[incr added]]
-    set output [odb::dbNet_create $block clock_skew_${added}_net]
-    $output setSigType CLOCK
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set input $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $skew_master clock_skew_[incr added]]
+      set output [odb::dbNet_create $block clock_skew_${added}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x [expr {$y + [dbu [expr {2.0 * $stage}]]}]
+      $buffer setPlacementStatus PLACED
+      set input $output
+    }
     foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $output
+      $iterm connect $input
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-    $buffer setPlacementStatus PLACED
   }
   global_connect
   detailed_placement
@@ -375,6 +427,7 @@ estimate_parasitics -placement
 repair_design
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
+flow_limits
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 remove_rebuffer_chains

@@ -23,10 +23,10 @@ write_verilog $build/final/$design.v
 write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells $antenna_diode] $build/final/${design}_power.v
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final/$design.spef
-read_spef $build/final/$design.spef
+# Each corner as sign-off extracts it, in the functional mode.
+write_corner_spefs $build/final/parasitics
+file copy -force $build/final/parasitics/typ.spef $build/final/$design.spef
+read_corner_spefs $build/final/parasitics
 report_figures $build/final/figures.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/final/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/final/hold.rpt

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+flow_limits
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -58,6 +59,7 @@ unset_case_analysis [get_pins $held_registers]
 repair_design
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
+flow_limits
 estimate_parasitics -global_routing
 # remove_buffers crashes in the global router once nets are routed, so the rebuffer chains
 # are removed in the tree stage only.

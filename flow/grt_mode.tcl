@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+flow_limits
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -42,6 +43,7 @@ if {[info exists ::env(GRT_LAST)]} {
   estimate_parasitics -global_routing
   read_sdc constraints/lydney_mc_func.sdc
   set_propagated_clock [all_clocks]
+  flow_limits
   report_figures $build/grt/figures.rpt
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/grt/setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 > $build/grt/hold.rpt

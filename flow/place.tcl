@@ -12,6 +12,8 @@ set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 if {[regexp {not found} $messages]} { error "the functional constraints name objects that do not exist" }
 source $platform/setRC.tcl
+source [file dirname [info script]]/limits.tcl
+flow_limits
 set_dont_use $repair_dont_use
 set_routing_layers -signal [join $signal_layers -]
 
@@ -39,6 +41,7 @@ unset_case_analysis [get_pins $held_registers]
 estimate_parasitics -placement
 repair_design
 read_sdc constraints/lydney_mc_func.sdc
+flow_limits
 repair_timing -setup -setup_margin 0.0
 
 # DETAILED PLACEMENT

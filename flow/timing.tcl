@@ -5,6 +5,31 @@ foreach corner {slow fast} {
   foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
 }
 
+source [file dirname [info script]]/limits.tcl
+
+# CORNER PARASITICS
+# Sign-off extracts with the kit's nominal rules and scales the capacitance by 1.12 for the slow
+# corner and 0.88 for the fast one. The flow does the same from one extraction.
+proc write_corner_spefs {dir} {
+  global rcx_rules
+  file mkdir $dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $dir/typ.spef
+  set in [open $dir/typ.spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set out [open $dir/$corner.spef w]
+    puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $out
+  }
+}
+
+proc read_corner_spefs {dir} {
+  foreach corner {slow fast} { read_spef -corner $corner $dir/$corner.spef }
+}
+
 # FIGURES
 # Slack per corner, the tree's latency and skew, and the hold buffers' share of the cell area.
 proc report_figures {file} {
