@@ -184,6 +184,145 @@ the slow corner on the flow's own extraction.
 On the ``host_ready`` path of the same run the pad itself takes 4.90 ns and leaves a 3.75 ns
 transition into the 10 pF load at the slow corner.
 
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final database into ``build/views`` and then
+checks them against that database with ``scripts/check_views.tcl``. It needs the final database
+and the GDS. None of the views is committed. The views of the run of 02bbfc8 describe a design that
+is not signed off, so every open item under "State of the run of 02bbfc8" holds for them too.
+
+=========  ================================================  ====================================================
+View       Files                                             Made by
+=========  ================================================  ====================================================
+GDS        ``lydney_mc.gds``                                 copy of ``build/final/lydney_mc.gds``
+LEF        ``lydney_mc.lef``                                 ``write_abstract_lef -bloat_occupied_layers``
+Liberty    ``lydney_mc_slow.lib``, ``_typ.lib``,             ``write_timing_model``, one session per corner
+           ``_fast.lib``
+netlist    ``lydney_mc.v``, ``lydney_mc_power.v``            ``write_verilog`` without and with supply ports
+SPEF       ``lydney_mc_slow.spef``, ``_typ.spef``,           ``flow/extract.tcl``
+           ``_fast.spef``
+SDC        ``lydney_mc_func.sdc``, ``_shift.sdc``,           ``write_sdc`` after ``read_sdc`` of the mode's file in
+           ``_capture.sdc``, ``_bist.sdc``                   ``constraints/`` on the final database
+=========  ================================================  ====================================================
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The LEF is an abstract of the whole die, 3,039.36 x 3,039.12 um, with one pin per port. The 54
+  signal pins are 70 um squares on Metal5. The supplies are on TopMetal2, with five shapes each
+  for ``VDD`` and ``VSS`` and four each for ``IOVDD`` and ``IOVSS``. Every layer from Metal1 to
+  TopMetal2 is blocked from 70 um to 2,969 um on both axes. The signal pins are on Metal5 because
+  the floorplan moves them there from TopMetal2, and the bond pad carries the same square on every
+  layer up to TopMetal2.
+* Both netlists leave out the 191,107 core fill cells and keep every other instance, 73,630 in
+  all, with the 2,512 antenna diodes, the pads, pad fillers, corners, bond pads and macros. The
+  diodes stay because the layout and the SPEF contain them. Note that ``build/final/lydney_mc_power.v``
+  of the final stage leaves them out, so it differs from the view.
+* The SPEF files are written by ``flow/extract.tcl``. It extracts with the kit's nominal rules
+  and scales the capacitance by 1.12 for the slow corner and by 0.88 for the fast corner through
+  ``*C_UNIT``. The 54 nets between bond pad and pad cell and the four supplies are special nets,
+  and 166 nets with a single pin have no wire, so none of these has a D_NET.
+* Each SDC view is the mode's constraint file, read on the final database with the slow Liberty
+  in a session of its own and written back by ``write_sdc`` with every clock propagated. The
+  queries and procedures of the constraint files become lists of named cells and pins, for example
+  the eight scan chain heads whose scan data arc is disabled in func and bist.
+* Each Liberty model is written in a session of its own from the final database, the corner's
+  Liberty files for the standard cells, pads and SRAMs, the corner's SPEF and the func SDC view,
+  with propagated clocks. We tried one session with the slow and fast corners loaded. Its fast
+  model had the slow corner's nominal voltage (1.08 V) and delays (``pwm[0]`` at 1 pF in 6.035 ns,
+  against 2.576 ns at 1.32 V from a session of its own).
+
+Two changes are made to the func constraints before the model is written.
+
+* Every ``set_driving_cell`` line is left out, because the driver's delay would be added into
+  every arc of the model. The func constraints have none and set a 0.5 ns input transition.
+* The serial clocks ``adc_sclk`` and ``enc_sclk`` are deleted. They are generated on their own
+  output ports, and the model then timed each of these ports against itself (related pin
+  ``adc_sclk``, with a falling-edge arc of -19.78 ns at the slow corner). Without them both ports
+  get a clock-to-output arc from ``clk`` like the other outputs.
+
+Each model has setup and hold arcs from the clocked inputs to ``clk`` or ``host_clk``,
+clock-to-output tables over loads of 1 to 15 pF, and the insertion delay of both clocks.
+
+========================================================  ========  ========  ========
+Views of the run of 02bbfc8                               slow      typ       fast
+========================================================  ========  ========  ========
+``clk`` insertion, latest, rising                         3.282 ns  2.226 ns  1.608 ns
+``host_data[0]`` setup to ``host_clk``, rising data       3.496 ns  2.073 ns  1.313 ns
+mean clock-to-output delay at 1 pF over every output arc  6.187 ns  3.708 ns  2.499 ns
+========================================================  ========  ========  ========
+
+We compared one arc with the flat timing of the final database at the slow corner, once and
+outside the check. From ``clk`` to ``pwm[0]`` rising into 10 pF the model gives 7.815 ns
+(interpolated) and the flat path without derate also 7.815 ns. With the 5% OCV of the constraints
+the flat path takes 8.205 ns. The model therefore carries no derate, and the integrator must apply
+its own.
+
+Checks
+~~~~~~
+
+``scripts/check_views.tcl`` compares the views with the final database and with each other. It
+fails on any mismatch and on any view that it cannot read.
+
+============  ===============================================  ================================================
+Check         Compared with                                    Views of the run of 02bbfc8
+============  ===============================================  ================================================
+gds           ``build/final/lydney_mc.gds``, byte for byte     identical, 150,069,528 bytes
+lef           die size and the pin shapes of every port in     3,039.360 x 3,039.120 um, 58 pins for 58 ports
+              the database
+lib, each     every signal port, library name and nominal      58 pins, arcs to a clock pin on all 47 ports
+corner        voltage of the corner, and arcs to a clock pin   with an input or output delay
+              for every port with an input or output delay in
+              the func SDC (setup and hold on an input)
+lib order     mean clock-to-output delay at 1 pF must fall     6.187, 3.708 and 2.499 ns
+              from slow to typ to fast
+netlists      each other, and the database without core fill   73,630 instances with the same cells, supply
+                                                               ports in the power netlist only
+spef, each    a D_NET for every routed net of the database     71,022 of 71,022 nets in each corner
+corner
+sdc, each     read on ``lydney_mc.v`` with the slow Liberty    no warning or error in any of the four modes
+mode
+============  ===============================================  ================================================
+
+``make views-selftest`` writes a copy of the views into a temporary folder with the six edits of
+``tests/cases/views_broken.tcl`` and runs the check on it. Each check that the case names must
+fail with its expected detail, and every other check must pass. On the views of the run of 02bbfc8
+it gave the following.
+
+==================================================  ===========  ==============================================
+Edit                                                Check        Result on the broken copy
+==================================================  ===========  ==============================================
+pin ``pwm[5]`` removed from the LEF                 lef          57 pins for 58 ports, missing ``pwm[5]``
+``host_ready`` renamed in the typical model         lib_typ      missing ``host_ready``, no arcs to a clock pin
+slow cell under the header of the fast model        lib_order    6.187, 3.708 and 6.187 ns
+``pad_adc_sdo_0`` renamed in the power netlist      netlists     only in ``lydney_mc.v``: ``pad_adc_sdo_0``
+D_NET of ``host_ready_core`` removed from the       spef_typ     1 of 71,022 routed nets has no D_NET
+typical SPEF
+case analysis on a register that does not exist,    sdc_capture  STA-0363, pin not found
+added to the capture SDC
+==================================================  ===========  ==============================================
+
+On two cores the views took 84 s (extraction 18 s, each Liberty model 17 s, the LEF 4 s, each
+SDC 1 to 2 s), the check 13 s and the self-test 14 s.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The models describe the func mode only. Shift, capture and bist have SDC views but no model.
+* The models hold no timing exceptions. The multicycle paths of the serial data inputs and the
+  10 ns bounds of the host crossing and the resets stand in the SDC views only.
+* The models carry no OCV derate, power, leakage, noise or pin limits. The supply ports appear as
+  plain input pins without ``pg_pin`` groups, and the area attribute (6,139,928 um2) is not the die
+  area (9,236,980 um2).
+* ``rst_n`` and ``host_rst_n`` have setup arcs only, because the constraints cut their hold.
+* The LEF has no antenna data. Its blockage ends 70 um inside the die edge, where the GDS has the
+  seal ring.
+* The slow and fast SPEF are the nominal extraction scaled, not extractions with rules of their own.
+* The GDS is compared with the flow's GDS only. Its DRC and LVS belong to sign-off.
+* The SDC views hold the constraints of the checkout in which ``make views`` runs, which can be
+  newer than the database.
+
 State of the run of 02bbfc8
 ---------------------------
 

@@ -41,5 +41,9 @@ step "layout figures, bad input" make check-layout-selftest
 step "netlist simulations" make check-netlist
 step "netlist simulations, bad inputs" make check-netlist-selftest
 
+# HAND-OFF VIEWS
+step "views" make views
+step "views, bad input" make views-selftest
+
 echo "signoff: ${#failed[@]} steps failed${failed:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
