@@ -111,7 +111,10 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	! PINOUT=tests/cases/pinout_swapped_pads.rst $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_bad_case.log 2>&1
 	grep -q "FAIL  pins/south" $(BUILD)/place/check_bad_case.log
 
-picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
+picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png $(BUILD)/place/$(DESIGN)_units.png
+
+$(BUILD)/place/$(DESIGN)_units.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	PICTURE_VIEW=units $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture_units.log > /dev/null
 
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log > /dev/null
