@@ -43,7 +43,7 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl $(FLOW) F
 	$(stamp)
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb flow/place.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb flow/place.tcl flow/place_guide.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)

@@ -41,9 +41,13 @@ foreach group {0 1 2 3} {
   set_output_delay -clock shift_clk$group -min 0.0 [get_ports $group_outputs($group)]
 }
 
-# The scan-in pins of chains 0 to 5 also reach the host receiver in group 3, whose data
-# input the scan enable deselects during shift.
-set_false_path -from [get_ports {host_data[0] host_data[1] host_data[2] host_data[3] host_data[4] host_data[5]}] -to [get_clocks shift_clk3]
+# The host and serial data inputs reach functional data pins of scan flops, the host receiver
+# among them, and host_data also carries the scan-in of each chain. Those paths into the D pins
+# are false during shift, because every scan flop then takes SCD. A hold repair of them would put
+# the whole tree latency as delay on the serial data inputs, which func times against adc_sclk
+# and enc_sclk.
+set data_inputs [get_ports {host_data[*] host_valid adc_sdo[*] enc_sdo[*]}]
+set_false_path -from $data_inputs -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "name == D"]
 
 # SCAN ENABLE
 set_input_delay -clock core_clk -max 20.0 [get_ports scan_en]

@@ -30,8 +30,11 @@ repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
 
 # GLOBAL PLACEMENT
 # Timing-driven placement stops in OpenSTA (RequiredCmp::requiredsSave) on this design, so
-# placement is routability-driven only and timing is repaired after it.
+# placement is routability-driven only and timing is repaired after it. The registers on pad
+# nets are held at their pads while it runs (place_guide.tcl).
+source [file dirname [info script]]/place_guide.tcl
 global_placement -routability_driven -density 0.60
+release_place_guide
 
 # REPAIR
 # The resizer leaves a net alone while case analysis holds it constant, which would leave the
