@@ -288,9 +288,13 @@ proc register_arrivals {} {
   }
 }
 
+# The balance stops at the host clock mux. The host registers behind it take their functional
+# arrival from host_clk, so delaying the group side of the mux never moves them, and every round
+# would add buffers there that only the test modes see.
 proc clock_output {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || ([$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]])} { return "" }
+  if {[string match sg13g2_mux* [$master getName]]} { return "" }
   set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
   if {$output eq "" || [$output getNet] eq "NULL"} { return "" }
   return [$output getNet]
@@ -361,7 +365,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
   # above it, so that the rounds do not run out before the deepest gap is closed.
   foreach net $heads {
     lassign [branch_span $net] low high
-    set count [expr {max(1, min(int(($latest - $high) / $skew_step), int(($floor - $low) / $skew_step) + 1))}]
+    set count [expr {max(1, min($skew_chain, int(($latest - $high) / $skew_step), int(($floor - $low) / $skew_step) + 1))}]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set x 0
     set y 0
