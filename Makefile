@@ -12,7 +12,7 @@ export BUILD RTL
 FLOW := flow/config.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn scan place cts grt drt eco final gds check-floorplan picture FORCE
+.PHONY: synth floorplan pdn scan place cts grt drt eco eco_test final gds check-floorplan picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -23,6 +23,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 grt: $(BUILD)/grt/$(DESIGN).odb
 drt: $(BUILD)/drt/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+eco_test: $(BUILD)/eco_test/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -53,7 +54,9 @@ $(BUILD)/drt/inputs.sha: $(BUILD)/grt/$(DESIGN).odb flow/drt.tcl $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/eco_test/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl flow/eco_mode.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
+	$(stamp)
+$(BUILD)/final/inputs.sha: $(BUILD)/eco_test/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb flow/gds.tcl flow/stream.py flow/fill.py $(FLOW) FORCE
 	$(stamp)
@@ -94,6 +97,20 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	EXTRACT_DB=$(BUILD)/drt/$(DESIGN).odb EXTRACT_DIR=$(BUILD)/eco/parasitics \
 	  $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/eco/extract.log > /dev/null
 	$(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log > /dev/null
+
+# Capture and then shift repair their hold on the routed wires, each after an extraction of its
+# own and with only its changed nets routed again.
+$(BUILD)/eco_test/$(DESIGN).odb: $(BUILD)/eco_test/inputs.sha
+	EXTRACT_DB=$(BUILD)/eco/$(DESIGN).odb EXTRACT_DIR=$(BUILD)/eco_test/capture_parasitics \
+	  $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/eco_test/capture_extract.log > /dev/null
+	ECO_MODE=capture ECO_INPUT=$(BUILD)/eco/$(DESIGN).odb ECO_OUTPUT=$(BUILD)/eco_test/capture.odb \
+	  ECO_PARASITICS=$(BUILD)/eco_test/capture_parasitics \
+	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco_test/capture.log > /dev/null
+	EXTRACT_DB=$(BUILD)/eco_test/capture.odb EXTRACT_DIR=$(BUILD)/eco_test/shift_parasitics \
+	  $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/eco_test/shift_extract.log > /dev/null
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/eco_test/capture.odb ECO_OUTPUT=$(BUILD)/eco_test/$(DESIGN).odb \
+	  ECO_PARASITICS=$(BUILD)/eco_test/shift_parasitics \
+	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco_test/shift.log > /dev/null
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log > /dev/null
