@@ -32,8 +32,8 @@ signoff_run() {
 make gds || { echo "signoff: the layout did not build"; exit 1; }
 
 # SIGN-OFF
-step "sign-off, workload a" signoff_run PASS "$build/signoff/lydney_mc-a" -j 8
-step "sign-off power and drop, workload b" signoff_run PARTIAL "$build/signoff/lydney_mc-b" -j 8 -D workload=b --only power,ir
+step "sign-off, workload a" signoff_run PASS "$build/signoff/lydney_mc-a" -j "${SIGNOFF_JOBS:-8}"
+step "sign-off power and drop, workload b" signoff_run PARTIAL "$build/signoff/lydney_mc-b" -j "${SIGNOFF_JOBS:-8}" -D workload=b --only power,ir
 
 # OWN CHECKS
 step "layout figures" make check-layout

@@ -116,6 +116,13 @@ reason = "in test mode rst_n drives every reset net directly, bypassing the sync
 
 [[crossing]]
 scheme = "other"
+from = ["host_valid", "adc_sdo", "enc_sdo"]
+to = ["u_core.u_host_link.accept_q", "u_core.u_capture.adc_shift", "u_core.u_capture.enc_shift"]
+modes = ["shift"]
+reason = "in shift every scan flop takes its scan input, so these inputs reach the functional D pins of scan flops without effect; the shift constraints leave those paths untimed"
+
+[[crossing]]
+scheme = "other"
 from = ["host_data"]
 modes = ["shift"]
 reason = "scan-in pins of chains 0 to 5: they are timed against their own group clocks and cut from group 3's host receiver, whose data input the scan enable deselects during shift"
