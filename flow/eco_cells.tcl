@@ -53,10 +53,7 @@ proc changed_nets {block places_before pins_before} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     set names [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-    # A net that the repair touched and left as it was can still have lost its wire, because an
-    # insertion that is undone reconnects the pins but not the wire.
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names
-                       || ([$net getWire] eq "NULL" && [llength $names] > 1)}]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
     if {!$touched} {
       foreach iterm [$net getITerms] {
         if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break }
