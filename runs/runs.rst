@@ -27,12 +27,23 @@ eco_reroute (trial)     bb048f6    ECO, rerouted,         -0.693     -14.5      
                                    extracted
 full_run (run5)         80b8deb    sign-off run           -1.461     -61.2      -0.461     0         (3)    1.25
 full_run (run6)         02bbfc8    sign-off run           -0.407     -0.80      -0.611     0         (4)    1.28
+eco_incremental         db3e9ab    ECO on the routed      +0.023     0          +0.050     0         0 (1)  1.30
+(trial)                            database of 02bbfc8,
+                                   flow's estimate
+grt, no guide (trial)   ddc1a58    global route, all      -0.416     -1.24      +0.019     0         n/a    1.31
+                                   three modes
+grt, pad guide (trial)  83a5f1d    global route, all      +0.022     0          +0.050     0         n/a    1.30
+                        without    three modes
+                        D cut
+closure (working        6ddec45    final, flow's corner   +0.106     0          -0.006     0         0 (1)  1.31
+build)                             timing
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,
 ``first_clock_tree.rst``, ``global_route.rst``, ``placement_closure.rst``, ``cell_counts.rst``,
 ``tree_and_route_9e58e3c.rst``, ``detailed_route_f853d1c.rst``, ``signoff_f853d1c.rst``,
-``clock_balance.rst``, ``eco_reroute.rst``, ``full_run_02bbfc8.rst``. (1) The router's own check;
+``clock_balance.rst``, ``eco_reroute.rst``, ``full_run_02bbfc8.rst``, ``eco_incremental.rst``,
+``placement_guide.rst``, ``clock_tree_closure.rst``, ``closure_run.rst``. (1) The router's own check;
 the kit's DRC deck has not run. (2) No GDS yet. (3) The kit's deck on the GDS of f853d1c and of
 run5 found only density misses (GatPoly global, 800 um windows on Metal1 to Metal5). (4) Density
 clean; fill squares off the 5 nm grid, fixed in 071562e (see the record).

@@ -9,17 +9,15 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-The design is **not signed off**. One `make signoff` from a clean checkout builds it to a
-routed, filled GDS and runs the sign-off command in every mode. On the run of 02bbfc8 it ended
-`SIGNOFF FAIL`, with the misses not yet listed and fill squares off the grid (fixed since):
-setup misses by 0.41 ns at five endpoints of the interpolator's operand select at the slow
-corner with maximum RC, hold misses by 0.61 ns at three SRAM data inputs and by 0.09 ns on the
-`scan_en` pin, and a few slew, load and clock-slew pins are over their limits. Equivalence, RTL
-match, gate-level simulation, crossings, coverage, mutants, power, IR drop, routing, antennas
-and LVS pass. Of our own checks, clock skew at the slow corner misses (0.88 ns against 0.8 ns).
-Every miss of the sign-off command now stands in `signoff/pending` with its figure and cause,
-and a run of the failing timing checks with those rows ends `OPEN`. The skew miss of our own check cannot stand there, so it is listed in the table below and in the
-run record.
+The design is **not signed off**. The closure run (`make signoff` of commit 737f73a in a working
+build, record `runs/closure_run.rst`) ended `SIGNOFF FAIL` with 27 checks passing, among them
+slack in all four modes (setup +0.381 ns, hold +0.045 ns), DRC, LVS, routing, antennas, power and
+IR drop for both workloads. Still failing: clock slew at 7 register clock pins (401 ps against
+150 ps), electrical (the `test_mode` pad net, 7 SRAM read-data pins up to 81.9 fF against 64 fF,
+one cloned trunk buffer with fanout 19), and our own skew check at the slow corner (1.00 ns
+against 0.8 ns). Each miss stands in `signoff/pending` with its figure and cause. The run was not
+from a clean clone: its stages up to the ECO were copied from a build whose global-route and ECO
+reports a clean clone of 0a560b2 reproduced byte for byte.
 
 **RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
 bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
@@ -27,12 +25,9 @@ needs a reason from a report, a review or a failing test, and is recorded in `ru
 
 ![Routed layout](runs/routed_layout.png)
 
-Routed layout of the run of 02bbfc8 (`make picture`): the pad ring with bond pads, the six
-SRAM macros in three rows with the clock trunks in the middle channel, the host, decoder and
-planner band at the north edge, the interpolator between the macro rows and the servo lane with
-capture and PWM in the south band. The static drop of VDD for workload (a) is drawn in
-`runs/ir_map_vdd_a.png`, and for the shift workload (b) in `runs/ir_map_vdd_b.png`
-(`scripts/ir_map.py`, red marks the worst drop of each run).
+Routed layout of the closure run (`make picture`): cells coloured by unit, the six SRAM macros in
+three rows, and the clock trunks up the middle channel. The placed cells by unit against the
+planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
@@ -119,12 +114,17 @@ them pass, so it exits non-zero while the design is open. From a clean clone of 
 and 59 minutes in the DRC deck, and ended with two failed steps (the sign-off run and the layout
 figures).
 
-Flow stages: `make synth floorplan pdn scan place cts grt drt eco final gds`. Each stage writes a
-database under `build/` and is remade only when the content of its inputs changes. The route
-stage repairs the functional mode, then the shift and capture modes in sessions of their own.
-The ECO stage repairs the functional mode on the extracted wires of the routed database and
-routes the design again. The GDS stage streams the database, adds the kit's seal ring, fills
+Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
+writes a database under `build/` and is remade only when the content of its inputs changes.
+Placement holds the registers on pad nets at their pads. The tree stage builds trunks to each
+scan group, gives each SRAM a clock buffer of its own and delays early branches until the groups
+meet. The route stage repairs the functional mode, then the shift and capture modes in sessions of
+their own. The ECO stage extracts the routed wires as sign-off does (nominal rules, capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one), repairs the functional mode on them
+and reroutes only the nets it changed. The `eco_test` stage does the same for the hold of the
+capture and shift modes. The GDS stage streams the database, adds the kit's seal ring, fills
 Activ, GatPoly and Metal1 to Metal5 with `flow/fill.py` and TopMetal with the kit's script.
+`make views` writes the hand-off views from the final database (see `doc/integration.rst`).
 
 ## Own checks
 
@@ -137,6 +137,8 @@ bad input.
 | Scan shift through all 8 chains on the final netlist, flush and random data, all four groups (R1, R2) | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
 | BIST on the final netlist (R4) | `make check-netlist` | `tests/cases/netlist_bist_stuck_data_bit.edit` |
 | Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
+| Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3) | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
+| Hand-off views against the final database | `make views` | `tests/cases/views_broken.tcl` |
 | Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad | `make check-layout` | the placed database; `tests/cases/layout_break_chain.tcl` |
 | Pad order against `doc/pinout.rst` | `make check-floorplan` | `tests/cases/pinout_swapped_pads.rst` |
 | Shift-pattern ranking for workload (b) | `scripts/rank_shift_patterns.py` | `tests/cases/shift_candidates_bad.txt` |
