@@ -54,7 +54,7 @@ $(BUILD)/drt/inputs.sha: $(BUILD)/grt/$(DESIGN).odb flow/drt.tcl $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/eco_test/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl flow/eco_mode.tcl flow/eco_cells.tcl flow/eco_route.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/eco_test/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl flow/eco_mode.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/final/inputs.sha: $(BUILD)/eco_test/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)

@@ -11,6 +11,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]
 
+# Settings of this stage alone.
+# No clock wire from a driver to one of its loads is longer than this (um).
+set clock_wire_limit 300.0
+# A macro output net that spans more than this (um) gets a buffer at the macro pin.
+set sram_output_span 100.0
+set sram_output_buffer sg13g2_buf_4
+
 proc microns {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
 
@@ -234,6 +241,64 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# LONG CLOCK WIRES TO REGISTERS
+# Where the groups' registers lie far apart, the tree builder hangs some registers straight on an
+# upper level net, at the end of a wire of up to 0.9 mm. Routed, such a wire gave 0.48 ns of clock
+# slew at the slow corner against 0.15 ns at the typical one. Every register further than
+# clock_wire_limit from its driver gets repeaters spaced evenly along the path. Wires between
+# tree buffers stay as built: repeating them all (393 buffers on 248 wires) put 1.2 ns more on
+# the latest register.
+set repeater_master [[ord::get_db] findMaster $skew_buffer]
+set repeaters 0
+set long_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match sg13g2_*lgcp_* [$master getName]]} continue
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set dx [microns [expr {$load_x - $driver_x}]]
+    set dy [microns [expr {$load_y - $driver_y}]]
+    set wire_length [expr {abs($dx) + abs($dy)}]
+    if {$wire_length <= $clock_wire_limit} continue
+    incr long_wires
+    set count [expr {int(ceil($wire_length / $clock_wire_limit)) - 1}]
+    $iterm disconnect
+    set input $net
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      # Along the path, horizontal first, as the router takes it on Metal4 and Metal5.
+      set distance [expr {$wire_length * $stage / ($count + 1)}]
+      if {$distance <= abs($dx)} {
+        set x [expr {[microns $driver_x] + ($dx < 0 ? -$distance : $distance)}]
+        set y [microns $driver_y]
+      } else {
+        set x [microns $load_x]
+        set y [expr {[microns $driver_y] + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
+      }
+      set buffer [odb::dbInst_create $block $repeater_master clock_repeater_[incr repeaters]]
+      set output [odb::dbNet_create $block clock_repeater_${repeaters}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [dbu $x] [dbu $y]
+      $buffer setPlacementStatus PLACED
+      set input $output
+    }
+    $iterm connect $input
+  }
+}
+puts "cts: $repeaters repeaters on $long_wires register clock wires longer than $clock_wire_limit um"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
 # The tree builder hangs the SRAMs on one leaf that spans the macro rows, which left their clock
 # pins at 0.49 ns of slew against Liberty's 0.476. Each SRAM takes its clock from a buffer of its
@@ -422,18 +487,70 @@ detailed_placement
 estimate_parasitics -placement
 report_figures $build/cts/tree.rpt
 
+# SRAM READ DATA
+# repair_design does not buffer a net that a macro drives, and a read-data wire of 260 um reached
+# 82 fF at the slow corner against the pin's 64 fF. Each read-data net that spans more than
+# sram_output_span gets a buffer at the macro pin, which then drives only that short stub.
+set output_master [[ord::get_db] findMaster $sram_output_buffer]
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {![llength $loads]} continue
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set x0 $pin_x
+    set x1 $pin_x
+    set y0 $pin_y
+    set y1 $pin_y
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    if {[microns [expr {$x1 - $x0 + $y1 - $y0}]] <= $sram_output_span} continue
+    set buffer [odb::dbInst_create $block $output_master sram_output_[incr output_buffers]]
+    set output [odb::dbNet_create $block sram_output_${output_buffers}_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    # The buffer goes just outside the halo, on the edge that holds the pin.
+    set box [$inst getBBox]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set buffer_y [expr {[$box yMin] - [dbu [expr {$macro_halo + 4.0}]]}]
+    } else {
+      set buffer_y [expr {[$box yMax] + [dbu [expr {$macro_halo + 1.0}]]}]
+    }
+    $buffer setLocation $pin_x $buffer_y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "cts: $output_buffers SRAM read-data buffers"
+global_connect
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets count the tree's latency, so the constraints are read again over the built tree.
 # The held registers are freed for repair_design, as in placement.
 set ::clock_tree_built 1
 unset_case_analysis [get_pins $held_registers]
+# test_mode is held by case analysis in the functional constraints, and repair_design leaves a
+# constant net alone; its pad drove 2.2 mm of wire at 1.7 ns of slew. It is freed here too.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
 flow_limits
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -4,6 +4,9 @@ file mkdir $build/eco
 read_db $build/drt/$design.odb
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/eco_cells.tcl
+
+# The skew that the trim below leaves at most, at the slow corner; the limit is 0.8 ns.
+set eco_skew_window 0.7
 set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
@@ -32,12 +35,65 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
+
+# CLOCK SKEW TRIM
+# The skew rounds of the tree stage work on placement estimates, which the routed wires miss by
+# up to 0.1 ns on a branch. On the extracted slow corner, registers that the clock reaches more
+# than eco_skew_window before the latest one get skew buffers on their leaf net, ahead of the
+# repair, which then sees their new clock arrival.
+proc compare_x {a b} {
+  set ax [lindex [[sta::sta_to_db_pin $a] getAvgXY] 1]
+  set bx [lindex [[sta::sta_to_db_pin $b] getAvgXY] 1]
+  return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
+}
+set trimmed 0
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [core_clock_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set floor [expr {$latest - $eco_skew_window}]
+  set early [dict create]
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $floor} { dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin }
+  }
+  puts [format "eco: skew round %d, latest %.3f ns, %d registers on %d nets before %.3f ns" \
+    $round $latest [llength [concat {*}[dict values $early]]] [dict size $early] $floor]
+  if {![dict size $early]} break
+  # The kit's fanout limit of 8 holds here too, so a net's early registers go in groups of 8.
+  set groups {}
+  dict for {net pins} $early {
+    set pins [lsort -command compare_x $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} { lappend groups [lrange $pins $first [expr {$first + 7}]] }
+  }
+  foreach pins $groups {
+    set low [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals $pin }]]
+    set high [tcl::mathfunc::max {*}[lmap pin $pins { dict get $arrivals $pin }]]
+    set count [expr {max(1, min($skew_chain, int(($latest - 0.05 - $high) / $skew_step), int(ceil(($floor - $low) / $skew_step))))}]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {int($x / [llength $pins])}]] [ord::dbu_to_microns [expr {int($y / [llength $pins])}]]]
+    set loads $pins
+    for {set stage 0} {$stage < $count} {incr stage} {
+      incr trimmed
+      insert_buffer -buffer_cell $skew_buffer -load_pins $loads -location $location \
+        -buffer_name clock_trim_$trimmed -net_name clock_trim_${trimmed}_net
+      # insert_buffer may add a number to the names; the new net is the one the loads now share.
+      [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    }
+  }
+}
+puts "eco: $trimmed clock trim buffers"
+
 unset_case_analysis [get_pins $held_registers]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
 flow_limits
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
 report_figures $build/eco/func_after.rpt
 legalize_new_cells $block $masters_before

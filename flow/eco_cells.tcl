@@ -23,7 +23,9 @@ proc legalize_new_cells {block masters_before} {
 
 # CHANGED NETS
 # Each net's pins, and each cell's master and place, are kept before the repair, so that the
-# nets to reroute are exactly those whose pins or cells changed.
+# nets to reroute are exactly those whose pins or cells changed. A net that the repair touched
+# and left as it was can still have lost its wire, because an insertion that is undone
+# reconnects the pins but not the wire: such nets are routed again too.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -53,7 +55,8 @@ proc changed_nets {block places_before pins_before} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     set names [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names
+                       || ([$net getWire] eq "NULL" && [llength $names] > 1)}]
     if {!$touched} {
       foreach iterm [$net getITerms] {
         if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break }

@@ -5,7 +5,6 @@ set reports $build/eco_test
 read_db $::env(ECO_INPUT)
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/eco_cells.tcl
-source [file dirname [info script]]/eco_route.tcl
 set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_$mode.sdc
 set_propagated_clock [all_clocks]

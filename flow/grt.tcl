@@ -63,7 +63,7 @@ flow_limits
 estimate_parasitics -global_routing
 # remove_buffers crashes in the global router once nets are routed, so the rebuffer chains
 # are removed in the tree stage only.
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

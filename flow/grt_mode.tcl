@@ -27,7 +27,7 @@ report_figures $build/grt/${mode}_before.rpt
 # against the pins there, so their hold needs the tree's whole latency as delay.
 set masters_before [cell_masters $block]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 legalize_new_cells $block $masters_before
 global_route -end_incremental

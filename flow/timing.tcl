@@ -77,3 +77,22 @@ proc remove_rebuffer_chains {} {
   puts "timing: removing [llength $names] chained rebuffer cells"
   if {[llength $names]} { remove_buffers {*}$names }
 }
+
+# CLOCK ARRIVALS
+# Late arrival of core_clk at the clock pin of every flip-flop on the core tree, as the layout
+# check measures skew (SRAM clock pins and registers on other clocks left out): a dictionary from
+# each pin (an STA pin object) to its arrival.
+proc core_clock_arrivals {} {
+  set falling [dict create]
+  foreach pin [all_registers -fall_clock core_clk -clock_pins -edge_triggered] { dict set falling [get_full_name $pin] 1 }
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    if {"core_clk" ni $clocks} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin [expr {[dict exists $falling [get_full_name $pin]] ? "arrival_max_fall" : "arrival_max_rise"}]]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} { dict set arrivals $pin $arrival }
+  }
+  if {![dict size $arrivals]} { error "core_clock_arrivals: no core_clk register arrival" }
+  return $arrivals
+}
