@@ -18,22 +18,26 @@ step() {
   fi
 }
 
-# A run limited by --only ends PARTIAL when all that it ran passed.
-signoff_run() {
-  local verdict=$1 out=$2
-  shift 2
-  mkdir -p "$(dirname "$out")"
-  signoff run "$config" "$@" --out "$out" | tee "$out.log"
-  grep -qE "^SIGNOFF $verdict" "$out.log"
-}
-
 # LAYOUT
 # Nothing below can run without the GDS, so a failed build ends the run.
 make gds || { echo "signoff: the layout did not build"; exit 1; }
 
 # SIGN-OFF
-step "sign-off, workload a" signoff_run PASS "$build/signoff/lydney_mc-a" -j "${SIGNOFF_JOBS:-8}"
-step "sign-off power and drop, workload b" signoff_run PARTIAL "$build/signoff/lydney_mc-b" -j "${SIGNOFF_JOBS:-8}" -D workload=b --only power,ir
+# Both workloads run every check, side by side: they differ only in the power and drop workload,
+# (a) the full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern.
+# SIGNOFF_ARGS passes more options to both, such as --record.
+mkdir -p "$build/signoff"
+for workload in a b; do
+  signoff run "$config" -D workload=$workload -j "${SIGNOFF_JOBS:-6}" ${SIGNOFF_ARGS:-} \
+    --out "$build/signoff/lydney_mc-$workload" > "$build/signoff/lydney_mc-$workload.log" 2>&1 &
+  eval "pid_$workload=$!"
+done
+wait "$pid_a"
+wait "$pid_b"
+for workload in a b; do
+  tail -n 30 "$build/signoff/lydney_mc-$workload.log"
+  step "sign-off, workload $workload" grep -qE "^SIGNOFF PASS" "$build/signoff/lydney_mc-$workload.log"
+done
 
 # OWN CHECKS
 step "layout figures" make check-layout
