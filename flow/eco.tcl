@@ -7,6 +7,9 @@ source [file dirname [info script]]/eco_cells.tcl
 
 # The skew that the trim below leaves at most, at the slow corner; the limit is 0.8 ns.
 set eco_skew_window 0.7
+# The clock slew that a register pin may keep at the slow corner. Sign-off's limit, 150 ps, holds
+# at the typical corner, where the same wire gave 0.83 times the slow corner's slew.
+set eco_clock_slew 0.15
 set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_func.sdc
 set_propagated_clock [all_clocks]
@@ -36,16 +39,52 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# CLOCK SKEW TRIM
-# The skew rounds of the tree stage work on placement estimates, which the routed wires miss by
-# up to 0.1 ns on a branch. On the extracted slow corner, registers that the clock reaches more
-# than eco_skew_window before the latest one get skew buffers on their leaf net, ahead of the
-# repair, which then sees their new clock arrival.
+# Clock pins are grouped in x order, 8 to a buffer at most, for the kit's fanout limit.
 proc compare_x {a b} {
   set ax [lindex [[sta::sta_to_db_pin $a] getAvgXY] 1]
   set bx [lindex [[sta::sta_to_db_pin $b] getAvgXY] 1]
   return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
 }
+# CLOCK SLEW AT REGISTERS
+# The tree stage repeats register clock wires over 300 um, but a register near a heavily loaded
+# upper-level net still saw 210 ps at the typical corner against 150 ps (run of 74fbab6,
+# held_position[166] on the lane's hold_clk tree). Each clock pin over eco_clock_slew at the slow
+# corner takes a buf_8 beside it, at most 8 pins of one net to a buffer, ahead of the skew trim,
+# which then counts the buffer's delay. SRAM clock pins, whose Liberty limit is 0.476 ns, keep
+# their own buffers from the tree stage.
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $eco_clock_slew} continue
+  dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set slew_buffers 0
+dict for {net pins} $slow_pins {
+  set pins [lsort -command compare_x $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set loads [lrange $pins $first [expr {$first + 7}]]
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {int($x / [llength $loads])}]] [ord::dbu_to_microns [expr {int($y / [llength $loads])}]]]
+    incr slew_buffers
+    insert_buffer -buffer_cell $skew_buffer -load_pins $loads -location $location \
+      -buffer_name clock_slew_$slew_buffers -net_name clock_slew_${slew_buffers}_net
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  }
+}
+puts "eco: $slew_buffers clock buffers for [llength [concat {*}[dict values $slow_pins]]] clock pins over $eco_clock_slew ns at the slow corner"
+
+# CLOCK SKEW TRIM
+# The skew rounds of the tree stage work on placement estimates, which the routed wires miss by
+# up to 0.1 ns on a branch. On the extracted slow corner, registers that the clock reaches more
+# than eco_skew_window before the latest one get skew buffers on their leaf net, ahead of the
+# repair, which then sees their new clock arrival.
 set trimmed 0
 for {set round 1} {$round <= 3} {incr round} {
   set arrivals [core_clock_arrivals]
