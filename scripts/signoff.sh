@@ -6,6 +6,14 @@ build=${BUILD:-build}
 config=signoff/lydney_mc.toml
 failed=()
 
+# A run passes only with the verdict SIGNOFF PASS.
+signoff_run() {
+  local workload=$1 out=$2
+  signoff run "$config" -D workload="$workload" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-} --out "$out" > "$out.log" 2>&1
+  tail -n 40 "$out.log"
+  grep -qE "^SIGNOFF PASS" "$out.log"
+}
+
 step() {
   local name=$1
   shift
@@ -23,20 +31,14 @@ step() {
 make gds || { echo "signoff: the layout did not build"; exit 1; }
 
 # SIGN-OFF
-# Both workloads run every check, side by side: they differ only in the power and drop workload,
-# (a) the full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern.
-# SIGNOFF_ARGS passes more options to both, such as --record.
+# Both workloads run every check: they differ only in the power and drop workload, (a) the
+# full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern. They run one after
+# the other: side by side, the two runs' DRC decks and power analyses took more than the 47 GB of
+# the machine, and the kernel stopped one of them. SIGNOFF_ARGS passes more options to both, such
+# as --record.
 mkdir -p "$build/signoff"
 for workload in a b; do
-  signoff run "$config" -D workload=$workload -j "${SIGNOFF_JOBS:-6}" ${SIGNOFF_ARGS:-} \
-    --out "$build/signoff/lydney_mc-$workload" > "$build/signoff/lydney_mc-$workload.log" 2>&1 &
-  eval "pid_$workload=$!"
-done
-wait "$pid_a"
-wait "$pid_b"
-for workload in a b; do
-  tail -n 30 "$build/signoff/lydney_mc-$workload.log"
-  step "sign-off, workload $workload" grep -qE "^SIGNOFF PASS" "$build/signoff/lydney_mc-$workload.log"
+  step "sign-off, workload $workload" signoff_run "$workload" "$build/signoff/lydney_mc-$workload"
 done
 
 # OWN CHECKS
