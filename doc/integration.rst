@@ -158,7 +158,7 @@ Output timing at the pads
 -------------------------
 
 The outputs are registered and drive their pads with no logic after the register. The budgets are
-the specification's, and the figures are the sign-off timing of the run of 02bbfc8 on extracted
+the specification's, and the figures are the sign-off timing of the release run on extracted
 parasitics with 5% OCV, at the slow corner with maximum RC and at the fast corner with minimum RC.
 The latest arrival is the budget less the 0.3 ns setup uncertainty and the worst slack. The
 earliest column is the hold slack against a minimum delay of 0 ns, so no output changes sooner
@@ -167,30 +167,30 @@ after its clock pad edge.
 =========================================  ===========  ===============================  ===========================  ======================
 Outputs                                    Modes        Budget                           Latest, slow corner          Earliest, fast corner
 =========================================  ===========  ===============================  ===========================  ======================
-``pwm``, ``adc_cnv``, ``enc_cs_n``,        func, bist,  12 ns from the ``clk`` pad to    9.67 ns (``pwm[9]``)         2.63 ns (``pwm[3]``)
+``pwm``, ``adc_cnv``, ``enc_cs_n``,        func, bist,  12 ns from the ``clk`` pad to    8.57 ns (``fault_n``)        2.71 ns (``pwm[3]``)
 ``fault_n``, ``bist_done``, ``bist_fail``  capture      the output pad
-``adc_sclk``, ``enc_sclk``                 func, bist   12 ns from the ``clk`` pad       8.31 ns and 8.16 ns (1)      not measured
-``adc_sclk``, ``enc_sclk``                 capture      12 ns from the ``clk`` pad       8.40 ns (``adc_sclk``)       2.84 ns (``enc_sclk``)
-``host_ready``                             func, bist   10 ns output delay on            6.79 ns after the            2.08 ns
+``adc_sclk``, ``enc_sclk``                 func, bist   12 ns from the ``clk`` pad       8.03 ns and 8.13 ns (1)      not measured
+``adc_sclk``, ``enc_sclk``                 capture      12 ns from the ``clk`` pad       8.17 ns (``enc_sclk``)       2.74 ns (``adc_sclk``)
+``host_ready``                             func, bist   10 ns output delay on            6.65 ns after the            2.06 ns
                                                         ``host_clk`` at the pin          ``host_clk`` pad
-``host_ready``                             capture      12 ns from the ``clk`` pad       9.11 ns                      3.05 ns
-every output                               shift        20 ns in the 40 ns group period  slack 10.64 ns (``pwm[9]``)  2.39 ns (``pwm[3]``)
+``host_ready``                             capture      12 ns from the ``clk`` pad       8.45 ns                      2.83 ns
+every output                               shift        20 ns in the 40 ns group period  slack 11.73 ns, ``fault_n``  2.49 ns (``pwm[3]``)
 =========================================  ===========  ===============================  ===========================  ======================
 
 (1) The serial clocks are clock sources in func and bist, so the sign-off command does not time
 them there, and ``make check-layout`` measures the path from the ``clk`` port to the output pad at
 the slow corner on the flow's own extraction.
 
-On the ``host_ready`` path of the same run the pad itself takes 4.90 ns and leaves a 3.75 ns
-transition into the 10 pF load at the slow corner.
+On the ``host_ready`` path of the run of 02bbfc8 the pad itself took 4.90 ns and left a 3.75 ns
+transition into the 10 pF load at the slow corner (not measured again in the release run).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into ``build/views`` and then
 checks them against that database with ``scripts/check_views.tcl``. It needs the final database
-and the GDS. None of the views is committed. The views of the run of 02bbfc8 describe a design that
-is not signed off, so every open item under "State of the run of 02bbfc8" holds for them too.
+and the GDS. None of the views is committed. The figures below are from the views of the release
+run of 61373b4 (``runs/release_1_0.rst``).
 
 =========  ================================================  ====================================================
 View       Files                                             Made by
@@ -215,7 +215,7 @@ How the views are made
   TopMetal2 is blocked from 70 um to 2,969 um on both axes. The signal pins are on Metal5 because
   the floorplan moves them there from TopMetal2, and the bond pad carries the same square on every
   layer up to TopMetal2.
-* Both netlists leave out the 191,107 core fill cells and keep every other instance, 73,630 in
+* Both netlists leave out the core fill cells and keep every other instance, 74,670 in
   all, with the 2,512 antenna diodes, the pads, pad fillers, corners, bond pads and macros. The
   diodes stay because the layout and the SPEF contain them. Note that ``build/final/lydney_mc_power.v``
   of the final stage leaves them out, so it differs from the view.
@@ -246,11 +246,11 @@ Each model has setup and hold arcs from the clocked inputs to ``clk`` or ``host_
 clock-to-output tables over loads of 1 to 15 pF, and the insertion delay of both clocks.
 
 ========================================================  ========  ========  ========
-Views of the run of 02bbfc8                               slow      typ       fast
+Views of the release run                                  slow      typ       fast
 ========================================================  ========  ========  ========
-``clk`` insertion, latest, rising                         3.282 ns  2.226 ns  1.608 ns
-``host_data[0]`` setup to ``host_clk``, rising data       3.496 ns  2.073 ns  1.313 ns
-mean clock-to-output delay at 1 pF over every output arc  6.187 ns  3.708 ns  2.499 ns
+``clk`` insertion, latest                                 3.386 ns  2.210 ns  1.589 ns
+``host_data[0]`` setup to ``host_clk``, rising data       2.620 ns  1.634 ns  1.116 ns
+mean clock-to-output delay at 1 pF over every output arc  5.935 ns  3.566 ns  2.422 ns
 ========================================================  ========  ========  ========
 
 We compared one arc with the flat timing of the final database at the slow corner, once and
@@ -266,20 +266,20 @@ Checks
 fails on any mismatch and on any view that it cannot read.
 
 ============  ===============================================  ================================================
-Check         Compared with                                    Views of the run of 02bbfc8
+Check         Compared with                                    Views of the release run
 ============  ===============================================  ================================================
-gds           ``build/final/lydney_mc.gds``, byte for byte     identical, 150,069,528 bytes
+gds           ``build/final/lydney_mc.gds``, byte for byte     identical, 158,120,504 bytes
 lef           die size and the pin shapes of every port in     3,039.360 x 3,039.120 um, 58 pins for 58 ports
               the database
 lib, each     every signal port, library name and nominal      58 pins, arcs to a clock pin on all 47 ports
 corner        voltage of the corner, and arcs to a clock pin   with an input or output delay
               for every port with an input or output delay in
               the func SDC (setup and hold on an input)
-lib order     mean clock-to-output delay at 1 pF must fall     6.187, 3.708 and 2.499 ns
+lib order     mean clock-to-output delay at 1 pF must fall     5.935, 3.566 and 2.422 ns
               from slow to typ to fast
-netlists      each other, and the database without core fill   73,630 instances with the same cells, supply
+netlists      each other, and the database without core fill   74,670 instances with the same cells, supply
                                                                ports in the power netlist only
-spef, each    a D_NET for every routed net of the database     71,022 of 71,022 nets in each corner
+spef, each    a D_NET for every routed net of the database     72,274 of 72,274 nets in each corner
 corner
 sdc, each     read on ``lydney_mc.v`` with the slow Liberty    no warning or error in any of the four modes
 mode
@@ -287,7 +287,7 @@ mode
 
 ``make views-selftest`` writes a copy of the views into a temporary folder with the six edits of
 ``tests/cases/views_broken.tcl`` and runs the check on it. Each check that the case names must
-fail with its expected detail, and every other check must pass. On the views of the run of 02bbfc8
+fail with its expected detail, and every other check must pass. On the views of the release run
 it gave the following.
 
 ==================================================  ===========  ==============================================
@@ -295,9 +295,9 @@ Edit                                                Check        Result on the b
 ==================================================  ===========  ==============================================
 pin ``pwm[5]`` removed from the LEF                 lef          57 pins for 58 ports, missing ``pwm[5]``
 ``host_ready`` renamed in the typical model         lib_typ      missing ``host_ready``, no arcs to a clock pin
-slow cell under the header of the fast model        lib_order    6.187, 3.708 and 6.187 ns
+slow cell under the header of the fast model        lib_order    5.935, 3.566 and 5.935 ns
 ``pad_adc_sdo_0`` renamed in the power netlist      netlists     only in ``lydney_mc.v``: ``pad_adc_sdo_0``
-D_NET of ``host_ready_core`` removed from the       spef_typ     1 of 71,022 routed nets has no D_NET
+D_NET of ``host_ready_core`` removed from the       spef_typ     1 of 72,274 routed nets has no D_NET
 typical SPEF
 case analysis on a register that does not exist,    sdc_capture  STA-0363, pin not found
 added to the capture SDC
@@ -323,43 +323,38 @@ What the views leave out
 * The SDC views hold the constraints of the checkout in which ``make views`` runs, which can be
   newer than the database.
 
-State of the run of 02bbfc8
----------------------------
+State of release 1.0
+--------------------
 
-The design is not signed off. The latest full run, ``make signoff`` from a clean clone of commit
-02bbfc8 (record ``runs/full_run_02bbfc8.rst``), ended ``SIGNOFF FAIL`` with the misses below. Each
-miss of the sign-off command stands in ``signoff/pending`` with its figure and cause. Timing is at
-the slow corner with maximum RC and 5% OCV unless the row says otherwise.
+Release 1.0 is commit 61373b4. Its release run, ``make signoff`` in a clone whose stages were built
+from the same inputs (record ``runs/release_1_0.rst``), ended ``SIGNOFF PASS`` for workload (a); the run of workload (b) was still going when this was written for both workloads.
+Timing is with extracted parasitics and 5% OCV, at the slow corner with maximum RC and at the fast
+corner with minimum RC.
 
 =============================  ===================  ============================================================  ======
-Item                           Limit                Run of 02bbfc8                                                Status
+Item                           Limit                Release run                                                   Status
 =============================  ===================  ============================================================  ======
-setup, func, bist and capture  0 ns                 -0.407 ns at 5 endpoints, interpolator operation select       open
-setup, shift                   0 ns                 +0.379 ns                                                     met
-hold, func and capture         0 ns                 -0.611 ns slow, -0.332 ns typical, -0.206 ns fast, at         open
-                                                    ``segment_ram`` data inputs
-hold, shift                    0 ns                 -0.086 ns fast, ``scan_en`` to ``scan_request``               open
-hold, bist                     0 ns                 +0.088 ns fast                                                met
-clock skew across all groups   0.8 ns               0.88 ns slow, 0.57 ns fast (``make check-layout``)            open
-clock insertion from the pad   3.5 ns               3.34 ns (``make check-layout``)                               met
-hold buffers                   8% of cell area      3.14% (``make check-layout``)                                 met
-clock slew, typical corner     150 ps               328 ps at 5 register clock pins                               open
-slew and load                  Liberty and SDC      10 slew and 16 load pins at slow, ``point_ram0`` clock pins   open
+setup, func, bist and capture  0 ns                 +0.343 ns, interpolator ``step`` to ``point_position``        met
+setup, shift                   0 ns                 +2.193 ns                                                     met
+hold, every mode               0 ns                 +0.045 ns fast, +0.180 ns slow                                met
+clock skew across all groups   0.8 ns               0.74 ns slow, 0.48 ns fast (``make check-layout``)            met
+clock insertion from the pad   3.5 ns               3.44 ns (``make check-layout``)                               met
+hold buffers                   8% of cell area      2.52% (``make check-layout``)                                 met
+clock slew, typical corner     150 ps               no clock pin over                                             met
+slew, load and fanout          Liberty and SDC      no pin over                                                   met
 setpoint delivery              128 cycles           108 cycles (testbench run ``workload``)                       met
 ADC-to-PWM latency, one lane   112 cycles           84 cycles (testbench run ``workload``)                        met
 BIST                           done, no fail        ``bist_done`` at the specified edge, ``bist_fail`` low, on    met
                                                     RTL and final netlist
-static IR drop                 1.6% per rail        within the limit for both workloads (:doc:`specification`)    met
+static IR drop                 1.6% per rail        (a) VDD 0.85%, VSS 0.70%                                      met
+                                                    (b) run not finished
 scan chains                    8, within 5%         0.32%, lengths in :doc:`pinout`                               met
-utilization                    52%, planned         53.5% of the core in cells and macros                         report
+utilization                    52%, planned         54.1% of the core in cells and macros                         report
 routing, antennas, LVS         clean, match         no violation, LVS match                                       met
-DRC                            kit deck, no waiver  1,924 fill squares off the 5 nm grid, every density rule met  open
-gate-level testbench runs      pass                 all eight runs pass on the synthesized and final netlists,    met
-                                                    each from four start states
+DRC                            kit deck, no waiver  passed, 863 rules and density                                 met
+gate-level testbench runs      pass                 all runs pass on the synthesized and final netlists           met
 netlist scan, BIST and reset   pass                 pass, and every bad case of their self-test caught            met
 =============================  ===================  ============================================================  ======
 
-The fill has changed since the run of 02bbfc8 to put every square on the grid, and the sign-off
-DRC deck has not run in full on the new fill (run records in ``runs/``). The kit's fast Liberty of
-the SRAM macros is characterized at -55 C and stands in for the -40 C fast corner, so the fast
-hold figures of paths that end at a macro are estimates.
+The kit's fast Liberty of the SRAM macros is characterized at -55 C and stands in for the -40 C
+fast corner, so the fast hold figures of paths that end at a macro are estimates.

@@ -570,26 +570,29 @@ The clock pad is at the middle of the south edge and the north band is about 2.3
 ``flow/cts.tcl`` therefore builds the top of the tree itself, as a trunk up the middle channel, and leaves only the branches below the trunks to the tree builder.
 
 * Root. The ``clk`` pad net drives the four group gates and the root branch. The gates sit 8 um apart at the mouth of the middle channel, 15 um above the south edge of the core and straight above the pad, with the 13 phase controller registers beside them.
-* Trunks. Each group clock runs from its gate up the middle channel and then across to the centre of its sinks, the registers and macros below the gate, found through the functional clock gates and the host clock mux. A centre that falls on a macro row moves into the channel. Every trunk has the same number of ``sg13g2_buf_16`` stages, one per 400 um of the longest trunk plus one, spaced evenly along its path, so the trunks match in stage count whatever their length. The first stage sits beside the gate, whose own drive is weak.
+* Trunks. Each group clock runs from its gate up the middle channel and then across to the centre of its sinks, the registers and macros below the gate, found through the functional clock gates and the host clock mux. A centre that falls on a macro row moves into the channel. Every trunk has the same number of ``sg13g2_buf_16`` stages, one per 550 um of the longest trunk plus one, spaced evenly along its path, so the trunks match in stage count whatever their length. A stage costs about 0.12 ns, mostly the buffer's own delay, so the trunks take as few stages as their wires allow. The first stage sits beside the gate, whose own drive is weak.
 * Functional clock gates take the clock ahead of the end of their trunk, so that the deeper branches below them land with the rest. A gate with up to 64 registers below it takes the clock one stage ahead and a larger one three stages ahead, each kind of a group through its own ``sg13g2_buf_16`` driver.
-* Branches. Below the trunks, ``clock_tree_synthesis`` builds a tree on every clock net from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with leaf clusters of at most 8 sinks within 100 um, because the kit's fanout limit of 8 holds on clock nets too. ``repair_clock_nets`` then buffers the long wires that the builder leaves between its upper levels and far leaf buffers.
-* Balance. The tree builder balances each net's own tree but not the branches of one group against each other. In up to six rounds, each branch whose registers all arrive more than 0.45 ns before the latest register gets an ``sg13g2_buf_8`` at its head (run record "Clock tree balance").
+* Branches. Below the trunks, ``clock_tree_synthesis`` builds a tree on every clock net from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with leaf clusters of at most 8 sinks within 100 um, because the kit's fanout limit of 8 holds on clock nets too. ``repair_clock_nets`` then buffers the long wires between the builder's upper levels.
+* Register wires. The builder hangs some registers straight on an upper-level net, at the end of up to 0.9 mm of wire. Every register clock wire longer than 300 um gets ``sg13g2_buf_8`` repeaters spaced evenly along its path, which keeps the clock slew at the registers within 150 ps at the typical corner (run record "Sign-off run of 74fbab6").
+* SRAM clock pins. Each SRAM takes its clock from an ``sg13g2_buf_8`` of its own beside its clock pins.
+* Balance. The tree builder balances each net's own tree but not the branches of one group against each other. In up to eight rounds, each branch whose registers all arrive more than 0.4 ns before the latest register gets a chain of up to six ``sg13g2_buf_8`` at its head, one for each 0.12 ns of its gap. The balance stops at the host clock mux (run records "Clock tree balance" and "Clock tree and test-mode constraints for closure").
 * Root branch. The phase controller must keep step with the groups that it steers, so its registers hang on a delay line of ``sg13g2_buf_16`` stages beside the pad. It starts with as many stages as a trunk and is lengthened until its median latency is within 0.05 ns of the median over all registers.
-* Clock nets route on Metal3 to Metal5. The clock tree stage then repairs setup and hold on the built tree, hold with a 30 ps margin.
+* Clock nets route on Metal4 and Metal5, since Metal3's resistance per micron is 2.4 times Metal4's. The clock tree stage then repairs setup and hold on the built tree, hold with a 50 ps margin.
+* Skew trim. The balance works on placement estimates, which long routed wires miss by up to 0.12 ns. The ECO stage therefore measures every register's clock arrival on the extracted slow corner and gives registers more than 0.7 ns before the latest one ``sg13g2_buf_8`` stages on their leaf net, at most 8 registers to a buffer, before it repairs timing.
 
 In test mode the host domain hangs on the trunk of group 3 through ``lmc_clock_mux``.
 In functional mode the mux selects the ``host_clk`` pad, and the host receiver's registers take their own branch from the north pad.
 
-The tree of the run of 02bbfc8 has six trunk stages per group, 62 balancing buffers and 16 stages added to the root branch (``build/cts/cts.log``).
+The tree of the run of 74fbab6 has four trunk stages per group, 46 register-wire repeaters, 7 SRAM clock buffers, 66 balancing buffers, 17 stages added to the root branch (``build/cts/cts.log``) and 43 skew-trim buffers from the ECO stage (``build/eco/eco.log``).
 Its trunks, with the centres on the die, are the following.
 
 =====  =====  =======================  =========
 Group  Sinks  Centre of the sinks, um  Trunk, um
 =====  =====  =======================  =========
-0      2,479  1,520, 1,171             793
-1      2,476  1,520, 1,141             763
-2      2,488  1,568, 1,541             1,211
-3      2,473  1,520, 2,009             1,631
+0      2,479  1,520, 1,019             641
+1      2,476  1,520, 1,120             742
+2      2,488  1,611, 1,436             1,149
+3      2,473  1,520, 2,000             1,622
 =====  =====  =======================  =========
 
 The skew, insertion and hold-buffer figures of that run are in the state table of :doc:`integration`.

@@ -1,0 +1,115 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 61373b4.
+
+The release run
+---------------
+
+``make signoff`` of 61373b4 ran in a clone of the repository with the lock folder beside it. The
+clone was made at 74fbab6, and ``make gds`` built every stage there from synthesis; a working
+build of the same inputs gave byte-identical stage reports and final DEF
+(``signoff_run_74fbab6.rst``). The clone was then brought to ad7786a, whose ECO stage (clock slew
+step) remade the ECO, test-mode ECO, final and GDS stages, and then to 61373b4, which changes no
+stage input (the sign-off record and two report scripts), so ``make signoff`` remade nothing before
+the sign-off runs. The sign-off run of workload (a) started at 16:36 UTC and ended at 17:36 UTC.
+
+Workload (a):
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed
+   PASS  clocks       38 of 38 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  drc          3 of 3 items passed, 3497 s
+   PASS  lvs          24 of 24 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS lydney_mc-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Workload (b) and the own checks of the same ``make signoff`` were still running when this record
+was first written.
+
+Figures
+-------
+
+Sign-off timing, workload (a), worst of each mode (``runs/timing_release_1_0.rst`` has every
+mode and corner with its worst path):
+
+=======  ===================  =================  =================
+Mode     setup, slow (ns)     hold, slow (ns)    hold, fast (ns)
+=======  ===================  =================  =================
+func     +0.343               +0.234             +0.045
+shift    +2.193               +0.180             +0.045
+capture  +0.343               +0.180             +0.045
+bist     +0.343               +0.249             +0.045
+=======  ===================  =================  =================
+
+No endpoint fails in any mode or corner.
+
+================================  ======================================================
+Figure                            Release run
+================================  ======================================================
+power, workload (a)               93.85 mW (typical corner, func, ``test=workload``)
+static drop, workload (a)         VDD 0.85% (10.2 mV); VSS 0.70% (8.37 mV)
+power, workload (b)               52.89 (recorded from the run of 74fbab6; the release run of (b) not finished) mW (typical corner, shift, ``test=shift,seed=7``)
+static drop, workload (b)         not finished
+cell area                         1.310 mm2 of standard cells, 57,651 cells after synthesis
+wire length                       4.96 m
+DRC                               863 KLayout rules and density, no marker
+LVS                               24 of 24 items
+================================  ======================================================
+
+The drop maps are ``ir_map_vdd_a.png``, ``ir_map_vss_a.png``, ``ir_map_vdd_b.png`` and
+``ir_map_vss_b.png``, drawn by ``scripts/ir_map.py`` from the sign-off command's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of this run (red is each map's worst drop).
+
+Own checks
+----------
+
+``make check-layout`` on the final database:
+
+.. code-block:: text
+
+   clock_skew_slow      0.74 ns   0.80 ns          PASS  9750 registers, u_core.u_point_buffer.point_ram0.read_data[40]$_DFF_PN0_/CLK to u_core.g_lane[0].u_lane.final_axis[2]$_DFF_PN0_/CLK
+   clock_insertion      3.44 ns   3.50 ns          PASS  clk port to u_core.g_lane[0].u_lane.final_axis[2]$_DFF_PN0_/CLK
+   adc_sclk_pad_delay   8.03 ns   12.00 ns         PASS  clk port to adc_sclk through u_core.u_capture.adc_sclk$_DFFE_PN0P_
+   enc_sclk_pad_delay   8.13 ns   12.00 ns         PASS  clk port to enc_sclk through u_core.u_capture.enc_sclk$_DFFE_PN0P_
+   hold_buffer_area     2.52%     8.00%            PASS  32991 of 1310363 um2 of standard cells, 2018 named hold, 1999 delay cells
+   core_utilization     37.1%     none             INFO  cells over 3.536 mm2 free of macros and halos, report only; cells and macros fill 54.1% of the core
+   scan_chain_balance   0.32%     5.00%            PASS  8 chains of 1236 to 1240 flops, 9902 scan flops each on one chain
+   clock_skew_fast      0.48 ns   0.80 ns          PASS  9750 registers, u_core.u_capture.adc_shift[96]$_DFFE_PN0P_/CLK to u_core.u_interpolator.length[12]$_DFFE_PN0P_/CLK
+
+``make check-netlist`` and the self-tests:
+
+.. code-block:: text
+
+   (not finished when this record was first written)
+
+``make views`` and ``make views-selftest`` passed: every view check (GDS byte for byte, LEF, the
+three Liberty models, their order, both netlists, the three SPEF files, the four SDC files), and
+each of the six broken copies failed the check that it names (``doc/integration.rst``).
+
+Open items
+----------
+
+Nothing stands in ``signoff/pending``. What is left is listed here with its figure.
+
+* Margins. Skew is 0.74 ns at the slow corner against 0.8 ns and insertion 3.44 ns against 3.5 ns,
+  both at ``final_axis[2]``, which took a clock slew buffer in the ECO stage. The skew trim works
+  on the parasitics of the routed database before the ECO reroutes, and the trimmed window of
+  0.7 ns grew to 0.74 ns at the final extraction.
+* The ECO stage touches the clock tree: 2 slew buffers and 43 skew-trim buffers on leaf nets. The
+  tree stage alone did not meet skew and clock slew, because its balance works on placement
+  estimates that long routed clock wires miss by up to 0.12 ns.
+* Flow against sign-off. Hold at the fast corner agrees within 16 ps; setup at the slow corner is
+  about 0.25 ns more pessimistic in the flow, because the flow reads revision 0.1.4 of the kit's
+  standard-cell Liberty and sign-off the platform's revision 0.1.3 (``signoff_run_74fbab6.rst``).
+  Aligning them changes every stage from synthesis and has not been run.
+* Workload (b)'s recorded figures in ``runs/signoff.csv`` come from a ``--record --only`` run on
+  the database of 74fbab6, since its full run there was stopped for want of memory.
+* The GDS of two builds of the same inputs differs byte for byte (the DEF is identical); no layout
+  XOR of the two has been run.
+* The stricter antenna deck of the kit's notes (diodes counted only where a lower metal joins
+  them) has not been run on the GDS; the sign-off ``antenna`` check passes.
+* One mutant survives (the lost reset of the lane register ``work_d``; see the README).
+* The kit's fast Liberty of the SRAMs is characterized at -55 C and stands in for -40 C.

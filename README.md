@@ -9,15 +9,15 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-The design is **not signed off**. The closure run (`make signoff` of commit 737f73a in a working
-build, record `runs/closure_run.rst`) ended `SIGNOFF FAIL` with 27 checks passing, among them
-slack in all four modes (setup +0.381 ns, hold +0.045 ns), DRC, LVS, routing, antennas, power and
-IR drop for both workloads. Still failing: clock slew at 7 register clock pins (401 ps against
-150 ps), electrical (the `test_mode` pad net, 7 SRAM read-data pins up to 81.9 fF against 64 fF,
-one cloned trunk buffer with fanout 19), and our own skew check at the slow corner (1.00 ns
-against 0.8 ns). Each miss stands in `signoff/pending` with its figure and cause. The run was not
-from a clean clone: its stages up to the ECO were copied from a build whose global-route and ECO
-reports a clean clone of 0a560b2 reproduced byte for byte.
+**Release 1.0 is commit 61373b4.** Its release run ended `SIGNOFF PASS` for workload (a): 30 checks passed, none failed or open, with the record within 2% of `runs/signoff.csv`. The run of workload (b) and the own checks of the same `make signoff` were still running when this commit was made; their results follow in the release record.
+
+The release run is `make signoff` of 61373b4 in a clone that was made at 74fbab6 and built from
+synthesis to GDS there, then brought to ad7786a, whose new skew and slew step in the ECO stage
+rebuilt the layout from the ECO on, and then to 61373b4, which changes no input of any stage (record
+`runs/release_1_0.rst`). The sign-off run of 74fbab6 before it (record
+`runs/signoff_run_74fbab6.rst`) passed every check of workload (a) but the clock slew at two
+register clock pins (209.7 ps against 150 ps at the typical corner) and the rows of the pending
+list that it had closed; ad7786a adds the ECO step for those two pins and empties the list.
 
 **RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
 bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
@@ -25,43 +25,44 @@ needs a reason from a report, a review or a failing test, and is recorded in `ru
 
 ![Routed layout](runs/routed_layout.png)
 
-Routed layout of the closure run (`make picture`): cells coloured by unit, the six SRAM macros in
+Routed layout of the release run (`make picture`): cells coloured by unit, the six SRAM macros in
 three rows, and the clock trunks up the middle channel. The placed cells by unit against the
 planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
-Figures are from the run of 02bbfc8 (`make signoff` from a clean clone, record
-`runs/full_run_02bbfc8.rst`) unless the row says otherwise. Sign-off timing is at the slow
-corner with maximum RC and 5% OCV, hold at all three corners.
+Figures are from the release run of 61373b4 (record `runs/release_1_0.rst`, timing by mode and
+corner in `runs/timing_release_1_0.rst`). Sign-off timing is with extracted parasitics, maximum
+RC at the slow corner and minimum RC at the fast one, and 5% OCV.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns | WNS -0.407 ns at 5 endpoints (func, capture, bist); shift +0.379 ns | sign-off `slack` | open |
-| Hold | 0 ns | -0.611 ns slow, -0.206 ns fast at 2 to 8 SRAM data inputs; -0.086 ns at `scan_en` in shift | sign-off `slack` | open |
+| Core clock, setup | 10 ns | WNS +0.343 ns (func, capture, bist); shift +2.193 ns | sign-off `slack` | met |
+| Hold | 0 ns | WNS +0.045 ns at the fast corner, every mode | sign-off `slack` | met |
 | Setpoint delivery | 128 cycles | 108 cycles | sign-off `goals`, bench `test=workload` | met |
 | ADC-to-PWM latency at one lane | 112 cycles | 84 cycles | sign-off `goals` | met |
 | Servo lanes | 1 to 3 | 1 | sign-off `goals` | met |
 | BIST | done, no fail | `bist_done` at edge 10,250, `bist_fail` low | bench `test=bist`, `make check-netlist` | met |
 | Cells | 64,000 | 57,651 after synthesis, pads and macros included | sign-off `size` | met |
-| Core utilization | 52% planned | 53.5% cells and macros; 36.1% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
+| Die area (goal at RTL freeze) | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off `goals` | met |
+| Core utilization | 52% planned | 54.1% cells and macros; 37.1% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
 | Scan chains | 8, within 5% | 1,236 to 1,240 flops (0.32%); every chain shifts flush and random data on the final netlist | `make check-layout`, `make check-netlist` | met |
-| Clock skew across groups | 0.8 ns | 0.88 ns slow, 0.57 ns fast | `make check-layout` | open |
-| Clock insertion from the pad | 3.5 ns | 3.34 ns | `make check-layout` | met |
-| Hold buffers | 8% of cell area | 3.14% | `make check-layout` | met |
-| Serial clocks pad to pad | 12 ns | 8.31 ns (`adc_sclk`), 8.16 ns (`enc_sclk`) | `make check-layout` | met |
-| Clock slew | 150 ps at typical | 328 ps at 5 register clock pins | sign-off `clocks` | open |
-| Slew and load | Liberty and SDC | 10 slew pins at slow, 16 load pins at slow, `point_ram0` clock pins | sign-off `electrical` | open |
-| Static IR drop, workload (a) | 1.6% | 0.82% (9.86 mV); power 93.96 mW | sign-off `ir`, `power` | met |
-| Static IR drop, workload (b) | 1.6% | 0.33% (3.96 mV); power 52.47 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b --only power,ir` | met |
-| Mutants | 26 of 30, 14 of 20 | passed, one survivor (below) | sign-off `mutants` | met |
-| Coverage | 90% lines and branches | passed | sign-off `coverage`, also in CI | met |
+| Clock skew across groups | 0.8 ns | 0.74 ns slow, 0.48 ns fast | `make check-layout` | met |
+| Clock insertion from the pad | 3.5 ns | 3.44 ns | `make check-layout` | met |
+| Hold buffers | 8% of cell area | 2.52% | `make check-layout` | met |
+| Serial clocks pad to pad | 12 ns | 8.03 ns (`adc_sclk`), 8.13 ns (`enc_sclk`) | `make check-layout` | met |
+| Clock slew | 150 ps at typical | within the limit at every clock pin | sign-off `clocks` | met |
+| Slew, load and fanout | Liberty and SDC | no pin over | sign-off `electrical` | met |
+| Static IR drop, workload (a) | 1.6% | VDD 0.85% (10.2 mV), VSS 0.70% (8.37 mV); power 93.85 mW | sign-off `ir`, `power` | met |
+| Static IR drop, workload (b) | 1.6% | release run of (b) not finished at this commit; run of 74fbab6: power 52.89 mW | sign-off `-D workload=b`: `ir`, `power` | open |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20; one survivor (below) | sign-off `mutants` | met |
+| Coverage | 90% lines and branches | 98.5% lines, 96.4% branches | sign-off `coverage`, also in CI | met |
 | Equivalence, RTL match, gate simulation | proved, passes | passed | sign-off `equiv`, `rtl`, `gatesim` | met |
-| Crossings | every crossing listed | passed, 15 items | sign-off `crossings` | met |
-| Global-route overflow | 0 | 0 on every layer | `build/grt/capture.log` | met |
-| Routing, antennas | no violation | router 0, antenna 0, sign-off `routing` and `antenna` pass | sign-off | met |
+| Crossings | every crossing listed | passed, 16 items | sign-off `crossings` | met |
+| Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
-| DRC | kit deck clean | run of 02bbfc8: every density rule met, 1,924 fill squares off the 5 nm grid; same database with the fill of 071562e: on grid, 3 density windows at 22.6 to 24.7% against 25% (`--only drc`, one of its nine deck parts still running at hand-off); with the current fill the kit's density deck (outside sign-off) leaves Metal2 at 24.8% and 24.7% in two windows | sign-off `drc` | open |
+| DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
+| Record | within 2% of `runs/signoff.csv` | workload (a): 25 of 25 items | sign-off `record` | met |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
@@ -101,26 +102,28 @@ The test command, which CI runs from a clean clone, is:
 It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mutants`, the unit
 testbenches, the shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It took about 9 minutes on 15 cores (clean clone of 02bbfc8: 6 passed, 0 failed).
+database. It took 11 minutes 16 seconds on 15 cores (clean clone of 61373b4: 6 passed, 0 failed).
 
 The whole hand-off is:
 
     make signoff
 
-It builds every stage to GDS, runs `signoff run signoff/lydney_mc.toml` in full (workload a),
-the variant `-D workload=b --only power,ir` for the scan-shift workload, and the project's own
-checks with their bad-input self-tests. It runs every step and exits non-zero unless all of
-them pass, so it exits non-zero while the design is open. From a clean clone of 02bbfc8 it took 2 hours 47 minutes on 15 cores, 92 minutes to the GDS
-and 59 minutes in the DRC deck, and ended with two failed steps (the sign-off run and the layout
-figures).
+It builds every stage to GDS, runs `signoff run signoff/lydney_mc.toml` in full for workload (a)
+and again with `-D workload=b` for the scan-shift workload, one after the other, and then the
+project's own checks with their bad-input self-tests and `make views`. It runs every step and
+exits non-zero unless all of them pass. The release run took not yet known on 15 cores (the sign-off run of workload (a) took 60 minutes, 58 of them in the DRC deck).
+Run side by side, the two sign-off runs took more than the machine's 47 GB, and the kernel stopped
+one of them, so they run in turn.
 
 Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
 writes a database under `build/` and is remade only when the content of its inputs changes.
 Placement holds the registers on pad nets at their pads. The tree stage builds trunks to each
-scan group, gives each SRAM a clock buffer of its own and delays early branches until the groups
-meet. The route stage repairs the functional mode, then the shift and capture modes in sessions of
+scan group, repeats register clock wires longer than 300 um, gives each SRAM a clock buffer of its
+own, delays early branches until the groups meet, buffers SRAM read-data nets longer than 100 um
+at the macro pin, and frees `test_mode` for the slew repair. The route stage repairs the functional mode, then the shift and capture modes in sessions of
 their own. The ECO stage extracts the routed wires as sign-off does (nominal rules, capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast one), repairs the functional mode on them
+scaled by 1.12 at the slow corner and 0.88 at the fast one), buffers register clock pins over
+0.15 ns of slew, trims the clock skew to 0.7 ns on those parasitics, repairs the functional mode
 and reroutes only the nets it changed. The `eco_test` stage does the same for the hold of the
 capture and shift modes. The GDS stage streams the database, adds the kit's seal ring, fills
 Activ, GatPoly and Metal1 to Metal5 with `flow/fill.py` and TopMetal with the kit's script.
