@@ -7,7 +7,7 @@ The first table holds the review of the plan, the second the review of the later
 A testbench run is a run of the top-level testbench ``lydney_mc_tb`` with ``+test=`` set to its name, and the unit testbenches are in ``tests/unit/``.
 A row that nothing covers says so.
 
-The outcomes are those of the run of 02bbfc8, ``make signoff`` from a clean clone, in which the sign-off command ran the eight testbench runs on the RTL (``bench``) and on the synthesized and final netlists (``gatesim``) and every own check passed but ``make check-layout``.
+The outcomes are those of the run of 02bbfc8, ``make signoff`` from a clean clone, in which the sign-off command ran the eight testbench runs on the RTL (``bench``) and on the synthesized and final netlists (``gatesim``) and every own check passed but ``make check-layout``, unless a row names the release run of 61373b4 (``runs/release_1_0.rst``), in which workload (a) ended ``SIGNOFF PASS`` with ``bench`` and ``gatesim`` passing.
 The unit testbenches ran in CI on commit 90aa321, whose RTL, testbenches and models are those of 02bbfc8, and all 19 unit runs passed.
 They are built by Verilator with ``--assert``, so the RTL assertions are checked there.
 
@@ -137,8 +137,8 @@ Later changes
    * - C2
      - Shift groups that follow regions cannot be balanced, because the lane alone holds about 4,300 flip-flops against a share of 2,480, and the first placement gave chains of 216 to 2,357 flops. Balanced by register blocks in ``lmc_core`` instead, every group spans the whole core, and the first clock tree then reached 4.00 ns of insertion and 3.77 ns of spread against 3.5 ns and 0.8 ns.
      - high
-     - The groups are balanced by blocks. The clock tree took early feeds for large gated branches, buffered long tree wires and delayed early branches (run record "Clock tree balance"), and the skew miss at the slow corner stays open.
-     - ``make check-layout`` (``clock_skew_slow`` and ``clock_skew_fast``) on the final layout. The slow corner misses in the run of 02bbfc8 and the fast corner meets, figures in :doc:`integration`. ``make check-floorplan`` (``chain_balance``) and ``make check-layout`` (``scan_chain_balance``) hold the chains within 5%
+     - The groups are balanced by blocks. The clock tree takes early feeds for large gated branches, buffers long tree wires, repeats long register clock wires and delays early branches (run record "Clock tree balance"), and the ECO stage trims the skew on the extracted slow corner (run record "Sign-off run of 74fbab6").
+     - ``make check-layout`` (``clock_skew_slow`` and ``clock_skew_fast``) on the final layout. Both corners meet in the release run of 61373b4 (0.74 ns slow, 0.48 ns fast), figures in :doc:`integration`. ``make check-floorplan`` (``chain_balance``) and ``make check-layout`` (``scan_chain_balance``) hold the chains within 5%
    * - C3
      - ``scan_en`` was sampled at every core edge, but a shift input has 20 ns of the 40 ns group period, so the pin could not meet a one-cycle path and the start of shift was uncertain by one core cycle.
      - medium

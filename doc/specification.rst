@@ -528,16 +528,16 @@ Two workloads are analysed, both runs of the top-level testbench whose activity 
 * Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. It marks a window of 20 half carriers (400 us).
 * Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
 
-The table gives the result of the run of 02bbfc8.
+The table gives the result of the release run of 61373b4 (``runs/release_1_0.rst``).
 The power is the sign-off power check's total at the typical corner, and the grid power is the share that the IR analysis draws from VDD, without the pads' own current.
 The last column scales the VDD drop to 1.25 times the power, for comparison with the 2% of the specification.
 
 ========  =====  ===================================  ========  ==========  ===============  ===============  ========================
 Workload  Mode   Activity                             Power     Grid power  Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power
 ========  =====  ===================================  ========  ==========  ===============  ===============  ========================
-a         func   testbench run ``workload``, seed 1,  93.96 mW  93.6 mW     9.86 mV, 0.82%   9.38 mV, 0.78%   1.03%
+a         func   testbench run ``workload``, seed 1,  93.85 mW  93.5 mW     10.25 mV, 0.85%  8.37 mV, 0.70%   1.07%
                  520,135 to 920,135 ns
-b         shift  testbench run ``shift``, seed 7,     52.47 mW  39.3 mW     3.96 mV, 0.33%   3.67 mV, 0.31%   0.41%
+b         shift  testbench run ``shift``, seed 7,     52.90 mW  39.7 mW     4.19 mV, 0.35%   3.51 mV, 0.29%   0.44%
                  115 to 82,045 ns
 ========  =====  ===================================  ========  ==========  ===============  ===============  ========================
 

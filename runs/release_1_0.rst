@@ -12,7 +12,9 @@ build of the same inputs gave byte-identical stage reports and final DEF
 (``signoff_run_74fbab6.rst``). The clone was then brought to ad7786a, whose ECO stage (clock slew
 step) remade the ECO, test-mode ECO, final and GDS stages, and then to 61373b4, which changes no
 stage input (the sign-off record and two report scripts), so ``make signoff`` remade nothing before
-the sign-off runs. The sign-off run of workload (a) started at 16:36 UTC and ended at 17:36 UTC.
+the sign-off runs. The sign-off run of workload (a) took from 16:36 to 17:36 UTC and that of workload (b) from 17:36 to
+18:38 UTC, and the whole ``make signoff`` from 16:36:07 to 18:47:28 UTC (2 hours 11 minutes),
+ending ``signoff: 0 steps failed``.
 
 Workload (a):
 
@@ -26,8 +28,15 @@ Workload (a):
    PASS  record       25 of 25 items passed
    SIGNOFF PASS lydney_mc-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Workload (b) and the own checks of the same ``make signoff`` were still running when this record
-was first written.
+Workload (b), the scan-shift variant (``-D workload=b``):
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3532 s
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS lydney_mc-b: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Figures
 -------
@@ -50,9 +59,9 @@ No endpoint fails in any mode or corner.
 Figure                            Release run
 ================================  ======================================================
 power, workload (a)               93.85 mW (typical corner, func, ``test=workload``)
-static drop, workload (a)         VDD 0.85% (10.2 mV); VSS 0.70% (8.37 mV)
-power, workload (b)               52.89 (recorded from the run of 74fbab6; the release run of (b) not finished) mW (typical corner, shift, ``test=shift,seed=7``)
-static drop, workload (b)         not finished
+static drop, workload (a)         VDD 0.85% (10.2 mV at a tree buffer at 1,892, 1,698 um); VSS 0.70% (8.37 mV)
+power, workload (b)               52.90 mW (typical corner, shift, ``test=shift,seed=7``)
+static drop, workload (b)         VDD 0.35% (4.19 mV at ``wire11833``); VSS 0.29% (3.51 mV)
 cell area                         1.310 mm2 of standard cells, 57,651 cells after synthesis
 wire length                       4.96 m
 DRC                               863 KLayout rules and density, no marker
@@ -83,7 +92,24 @@ Own checks
 
 .. code-block:: text
 
-   (not finished when this record was first written)
+   scan: chain 0 group 0 length 1240: 2489 bits compared at pwm[0], 1241 of them random
+   scan: chain 1 group 0 length 1239: 2490 bits compared at pwm[1], 1242 of them random
+   scan: chain 2 group 1 length 1238: 2491 bits compared at pwm[2], 1243 of them random
+   scan: chain 3 group 1 length 1238: 2491 bits compared at pwm[3], 1243 of them random
+   scan: chain 4 group 2 length 1237: 2492 bits compared at pwm[4], 1244 of them random
+   scan: chain 5 group 2 length 1237: 2492 bits compared at pwm[5], 1244 of them random
+   scan: chain 6 group 3 length 1237: 2492 bits compared at pwm[6], 1244 of them random
+   scan: chain 7 group 3 length 1236: 2493 bits compared at pwm[7], 1245 of them random
+   NETSIM PASS scan
+   bist: bist_done rose at core edge 10250, bist_fail first seen at edge 0 (0 for never), 0 host bytes taken
+   NETSIM PASS bist
+   bist: 39 s, log in /var/cache/lydney_mc/release/build/netsim/bist/bist.log
+   reset: 9001 samples of 26 outputs after the power-up reset
+   NETSIM PASS reset
+   capture: 9902 scan bits compared, 0 mismatches, 0 unmapped
+   capture: 13 unscanned phase controller bits compared by probe, 0 mismatches
+
+The bad inputs of the netlist checks (``make check-netlist-selftest``) each failed as expected.
 
 ``make views`` and ``make views-selftest`` passed: every view check (GDS byte for byte, LEF, the
 three Liberty models, their order, both netlists, the three SPEF files, the four SDC files), and

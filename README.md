@@ -9,15 +9,15 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.0 is commit 61373b4.** Its release run ended `SIGNOFF PASS` for workload (a): 30 checks passed, none failed or open, with the record within 2% of `runs/signoff.csv`. The run of workload (b) and the own checks of the same `make signoff` were still running when this commit was made; their results follow in the release record.
+**Release 1.0 is commit 61373b4.** **It is signed off**: its release run ended `SIGNOFF PASS` for workload (a) and for the workload (b) variant, 30 checks passed in each with none failed or open and the record within 2% of `runs/signoff.csv`, and every own check of the same `make signoff` passed (`signoff: 0 steps failed`).
 
 The release run is `make signoff` of 61373b4 in a clone that was made at 74fbab6 and built from
-synthesis to GDS there, then brought to ad7786a, whose new skew and slew step in the ECO stage
+synthesis to GDS there, then brought to ad7786a, whose clock slew step in the ECO stage (f554292)
 rebuilt the layout from the ECO on, and then to 61373b4, which changes no input of any stage (record
 `runs/release_1_0.rst`). The sign-off run of 74fbab6 before it (record
 `runs/signoff_run_74fbab6.rst`) passed every check of workload (a) but the clock slew at two
 register clock pins (209.7 ps against 150 ps at the typical corner) and the rows of the pending
-list that it had closed; ad7786a adds the ECO step for those two pins and empties the list.
+list that it had closed; f554292 adds the ECO step for those two pins and ad7786a empties the list.
 
 **RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
 bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
@@ -54,7 +54,7 @@ RC at the slow corner and minimum RC at the fast one, and 5% OCV.
 | Clock slew | 150 ps at typical | within the limit at every clock pin | sign-off `clocks` | met |
 | Slew, load and fanout | Liberty and SDC | no pin over | sign-off `electrical` | met |
 | Static IR drop, workload (a) | 1.6% | VDD 0.85% (10.2 mV), VSS 0.70% (8.37 mV); power 93.85 mW | sign-off `ir`, `power` | met |
-| Static IR drop, workload (b) | 1.6% | release run of (b) not finished at this commit; run of 74fbab6: power 52.89 mW | sign-off `-D workload=b`: `ir`, `power` | open |
+| Static IR drop, workload (b) | 1.6% | VDD 0.35% (4.19 mV), VSS 0.29% (3.51 mV); power 52.90 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b`: `ir`, `power` | met |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20; one survivor (below) | sign-off `mutants` | met |
 | Coverage | 90% lines and branches | 98.5% lines, 96.4% branches | sign-off `coverage`, also in CI | met |
 | Equivalence, RTL match, gate simulation | proved, passes | passed | sign-off `equiv`, `rtl`, `gatesim` | met |
@@ -62,7 +62,7 @@ RC at the slow corner and minimum RC at the fast one, and 5% OCV.
 | Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
 | DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
-| Record | within 2% of `runs/signoff.csv` | workload (a): 25 of 25 items | sign-off `record` | met |
+| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in each workload | sign-off `record` | met |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
@@ -111,7 +111,7 @@ The whole hand-off is:
 It builds every stage to GDS, runs `signoff run signoff/lydney_mc.toml` in full for workload (a)
 and again with `-D workload=b` for the scan-shift workload, one after the other, and then the
 project's own checks with their bad-input self-tests and `make views`. It runs every step and
-exits non-zero unless all of them pass. The release run took not yet known on 15 cores (the sign-off run of workload (a) took 60 minutes, 58 of them in the DRC deck).
+exits non-zero unless all of them pass. The release run took 2 hours 11 minutes on 15 cores with nothing to rebuild (each sign-off run about an hour, 58 and 59 minutes of it in the DRC deck).
 Run side by side, the two sign-off runs took more than the machine's 47 GB, and the kernel stopped
 one of them, so they run in turn.
 
