@@ -1,7 +1,49 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 61373b4.
+Release 1.0 is commit 61373b4. It is not signed off: a fresh clone does not rebuild to the layout
+of the release run below, and fails two sign-off items (next section).
+
+A fresh clone
+-------------
+
+``make signoff`` of f90faad, which is 61373b4 and its documents, ran in a fresh clone with an empty
+build folder, with OpenROAD 26Q2, Yosys 0.69+post and KLayout 0.30.8. The layout built from
+synthesis to GDS in about two hours. Workload (a) ended:
+
+.. code-block:: text
+
+   FAIL  clocks       37 of 38 items passed
+           fail port_skew/capture/slow_1p08V_125C/core_clk: 0.52138 ns (at most 0.5), u_core.u_host_link.data_q[0]$_DFF_PN0_/CLK at 3.308, mean 2.787; 1 of 55 port registers over
+   FAIL  record       24 of 25 items passed
+           fail excepted_endpoints: 42115, recorded as 42119 (within 0.02)
+   SIGNOFF FAIL lydney_mc-a (not signed off): 28 passed; failed: clocks, record
+
+Every other check of workload (a) passed, DRC and LVS among them (setup +0.340 ns, hold
++0.046 ns, 93.89 mW). Workload (b) failed the same two items and passed the rest (52.91 mW, drop
+0.35% on VDD). The own checks, the netlist simulations and the views passed. ``make signoff``
+ended ``signoff: 2 steps failed: sign-off, workload a sign-off, workload b``.
+
+The two builds are different layouts. The fresh clone's ECO stage added 51 skew-trim buffers, on
+235 registers of 44 nets in its first round, and the layout has 1,310,474 um2 of cells and 2,024
+hold buffers. The release run below has 43 trim buffers, 1,310,363 um2 and 2,018 hold buffers. The
+release run's clone was built at 74fbab6 and brought forward, so it never showed what the
+release commit itself builds to.
+
+``make check-layout`` timed the slow and the fast corner on the typical extraction
+(``build/final/lydney_mc.spef``). On each corner's own extraction, with the capacitance scaled as
+sign-off scales it, the fresh clone's layout gives:
+
+=====================  =======  =====================  ====================
+Figure                 Limit    typical extraction     corner's extraction
+=====================  =======  =====================  ====================
+insertion, slow        3.5 ns   3.44 ns                3.56 ns, not met
+skew, slow             0.8 ns   0.74 ns                0.79 ns
+skew, fast             0.8 ns   0.48 ns                0.44 ns
+=====================  =======  =====================  ====================
+
+The latest register at the slow corner is ``u_core.g_lane[0].u_lane.final_axis[2]``, behind the
+ECO stage's clock slew buffer. These misses stand in ``signoff/pending``.
 
 The release run
 ---------------
@@ -118,7 +160,8 @@ each of the six broken copies failed the check that it names (``doc/integration.
 Open items
 ----------
 
-Nothing stands in ``signoff/pending``. What is left is listed here with its figure.
+The release run left nothing in ``signoff/pending``; the fresh clone's misses above stand there
+now. What else is left is listed here with its figure.
 
 * Margins. Skew is 0.74 ns at the slow corner against 0.8 ns and insertion 3.44 ns against 3.5 ns,
   both at ``final_axis[2]``, which took a clock slew buffer in the ECO stage. The skew trim works

@@ -9,15 +9,23 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.0 is commit 61373b4.** **It is signed off**: its release run ended `SIGNOFF PASS` for workload (a) and for the workload (b) variant, 30 checks passed in each with none failed or open and the record within 2% of `runs/signoff.csv`, and every own check of the same `make signoff` passed (`signoff: 0 steps failed`).
+**Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
+made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
+its documents) in a fresh clone with an empty build folder ended `signoff: 2 steps failed`. Both
+workloads failed the same two sign-off items, and every other check passed:
 
-The release run is `make signoff` of 61373b4 in a clone that was made at 74fbab6 and built from
-synthesis to GDS there, then brought to ad7786a, whose clock slew step in the ECO stage (f554292)
-rebuilt the layout from the ECO on, and then to 61373b4, which changes no input of any stage (record
-`runs/release_1_0.rst`). The sign-off run of 74fbab6 before it (record
-`runs/signoff_run_74fbab6.rst`) passed every check of workload (a) but the clock slew at two
-register clock pins (209.7 ps against 150 ps at the typical corner) and the rows of the pending
-list that it had closed; f554292 adds the ECO step for those two pins and ad7786a empties the list.
+| Item | Limit | Fresh clone of f90faad | Release run of 1.0 |
+|---|---|---|---|
+| `clocks` port skew, capture, slow corner | 0.5 ns | 0.521 ns at `u_core.u_host_link.data_q[0]` (3.308 ns, mean 2.787 ns) | within the limit |
+| `record` excepted endpoints | as recorded | 42,115 against 42,119 | 42,119 |
+| clock insertion, slow corner on its own extraction | 3.5 ns | 3.56 ns at `final_axis[2]` | 3.44 ns (typical extraction) |
+| clock skew, slow corner on its own extraction | 0.8 ns | 0.79 ns | 0.74 ns (typical extraction) |
+
+The two builds are different layouts: the fresh clone's ECO stage put 51 skew-trim buffers where
+the release run had 43, with 2,024 hold buffers against 2,018. `make check-layout` timed both
+corners on the typical extraction, so the insertion of 3.44 ns in the release record is not the
+slow corner's figure. The misses stand in `signoff/pending`, and `runs/release_1_0.rst` gives both
+runs.
 
 **RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
 bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
@@ -32,8 +40,9 @@ planned bands are in `runs/placed_units.png`.
 ## Targets and results
 
 Figures are from the release run of 61373b4 (record `runs/release_1_0.rst`, timing by mode and
-corner in `runs/timing_release_1_0.rst`). Sign-off timing is with extracted parasitics, maximum
-RC at the slow corner and minimum RC at the fast one, and 5% OCV.
+corner in `runs/timing_release_1_0.rst`), which a fresh clone does not reproduce (above). Sign-off
+timing is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one,
+and 5% OCV.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -47,8 +56,8 @@ RC at the slow corner and minimum RC at the fast one, and 5% OCV.
 | Die area (goal at RTL freeze) | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off `goals` | met |
 | Core utilization | 52% planned | 54.1% cells and macros; 37.1% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
 | Scan chains | 8, within 5% | 1,236 to 1,240 flops (0.32%); every chain shifts flush and random data on the final netlist | `make check-layout`, `make check-netlist` | met |
-| Clock skew across groups | 0.8 ns | 0.74 ns slow, 0.48 ns fast | `make check-layout` | met |
-| Clock insertion from the pad | 3.5 ns | 3.44 ns | `make check-layout` | met |
+| Clock skew across groups | 0.8 ns | 0.74 ns slow, 0.48 ns fast on the typical extraction; 0.79 ns slow in a fresh clone on the slow extraction | `make check-layout` | met, 10 ps margin |
+| Clock insertion from the pad | 3.5 ns | 3.44 ns on the typical extraction; 3.56 ns in a fresh clone on the slow extraction | `make check-layout` | not met |
 | Hold buffers | 8% of cell area | 2.52% | `make check-layout` | met |
 | Serial clocks pad to pad | 12 ns | 8.03 ns (`adc_sclk`), 8.13 ns (`enc_sclk`) | `make check-layout` | met |
 | Clock slew | 150 ps at typical | within the limit at every clock pin | sign-off `clocks` | met |
@@ -62,7 +71,7 @@ RC at the slow corner and minimum RC at the fast one, and 5% OCV.
 | Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
 | DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
-| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in each workload | sign-off `record` | met |
+| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in each workload; 24 of 25 in a fresh clone (excepted endpoints) | sign-off `record` | not met |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
