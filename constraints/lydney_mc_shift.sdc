@@ -15,7 +15,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_en]
 # bist_mode changes with the scan data during shift, while every scan flop takes its scan input
 # and no SRAM access counts. Its paths into the functional data pins of scan flops, the SRAM
-# inputs and the outputs are false in this mode, and its own scan link (SCD) stays timed.
+# inputs and the outputs are false in this mode, and its own scan link (SCD) stays timed. The scan
+# run of make check-netlist shows that SCE is high at every scan flop on every shift edge.
 set bist_mode_ends [concat \
   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "name == D"] \
   [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && name !~ *CLK && name !~ *DLY && name !~ *BIST_EN"] \
@@ -43,9 +44,9 @@ foreach group {0 1 2 3} {
 
 # The host and serial data inputs reach functional data pins of scan flops, the host receiver
 # among them, and host_data also carries the scan-in of each chain. Those paths into the D pins
-# are false during shift, because every scan flop then takes SCD. A hold repair of them would put
-# the whole tree latency as delay on the serial data inputs, which func times against adc_sclk
-# and enc_sclk.
+# are false during shift, because every scan flop then takes SCD, as the same scan run shows. A
+# hold repair of them would put the whole tree latency as delay on the serial data inputs, which
+# func times against adc_sclk and enc_sclk.
 set data_inputs [get_ports {host_data[*] host_valid adc_sdo[*] enc_sdo[*]}]
 set_false_path -from $data_inputs -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "name == D"]
 

@@ -14,9 +14,17 @@ set block [ord::get_db_block]
 # Settings of this stage alone.
 # No clock wire from a driver to one of its loads is longer than this (um).
 set clock_wire_limit 300.0
+# Such a wire takes one buf_16 for every 400 um, at least one. Three buf_8 repeaters at 300 um put
+# the host link's pad register 0.46 ns after its neighbours, and a span of 600 um left 0.28 ns of
+# clock slew at the slow corner at global route.
+set clock_repeater sg13g2_buf_16
+set clock_repeater_span 400.0
 # A macro output net that spans more than this (um) gets a buffer at the macro pin.
 set sram_output_span 100.0
 set sram_output_buffer sg13g2_buf_4
+# A leaf drives eight register clock pins and about 40 fF. A buf_8 there is 12 ps slower than a
+# buf_16 at the slow corner, but it halves the load on the level above and the leaves' clock power.
+set tree_leaf_buffer sg13g2_buf_8
 
 proc microns {value} { return [ord::dbu_to_microns $value] }
 proc dbu {value} { return [ord::microns_to_dbu $value] }
@@ -117,7 +125,10 @@ proc add_buffer {block master net x y name} {
   return $output
 }
 
-set clock_net_list [list $root]
+# The pad drives the four group gates and the root branch's first buffer straight, all within
+# 60 um of the channel mouth. A tree on that net put two buf_16 stages (0.27 ns) ahead of every
+# register.
+set clock_net_list {}
 set longest 0.0
 foreach group {0 1 2 3} {
   set net [[$gate($group) findITerm GCLK] getNet]
@@ -165,12 +176,22 @@ foreach group {0 1 2 3} {
 
   # Functional clock gates drive trees of their own, so they take the clock ahead of the tap,
   # on a net of their own, to land their registers with the rest. A gate with a large branch
-  # has a deeper tree below it and takes the clock further up the trunk.
+  # has a deeper tree below it and takes the clock further up the trunk. The host clock mux does
+  # the same, because its own delay and tree put the host link's pad registers 0.52 ns after the
+  # mean of the port registers in capture.
   set small_gates {}
   set large_gates {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [clock_nets [[[$iterm getInst] findITerm GCLK] getNet]] nets sinks
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set output GCLK
+    } elseif {[string match sg13g2_mux* $master]} {
+      set output X
+    } else {
+      continue
+    }
+    lassign [clock_nets [[[$iterm getInst] findITerm $output] getNet]] nets sinks
     if {[llength $sinks] > $large_gate_sinks} { lappend large_gates $iterm } else { lappend small_gates $iterm }
   }
   foreach kind {small large} lead [list 1 $large_gate_lead] {
@@ -226,6 +247,7 @@ clock_tree_synthesis \
   -distance_between_buffers $tree_buffer_distance \
   -sink_clustering_enable \
   -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_buffer $tree_leaf_buffer \
   -sink_clustering_max_diameter $tree_cluster_diameter \
   -apply_ndr none \
   -dont_use_dummy_load
@@ -245,10 +267,11 @@ estimate_parasitics -placement
 # Where the groups' registers lie far apart, the tree builder hangs some registers straight on an
 # upper level net, at the end of a wire of up to 0.9 mm. Routed, such a wire gave 0.48 ns of clock
 # slew at the slow corner against 0.15 ns at the typical one. Every register further than
-# clock_wire_limit from its driver gets repeaters spaced evenly along the path. Wires between
+# clock_wire_limit from its driver gets repeaters spaced evenly along the path, one for each
+# clock_repeater_span. Wires between
 # tree buffers stay as built: repeating them all (393 buffers on 248 wires) put 1.2 ns more on
 # the latest register.
-set repeater_master [[ord::get_db] findMaster $skew_buffer]
+set repeater_master [[ord::get_db] findMaster $clock_repeater]
 set repeaters 0
 set long_wires 0
 foreach net [$block getNets] {
@@ -269,7 +292,7 @@ foreach net [$block getNets] {
     set wire_length [expr {abs($dx) + abs($dy)}]
     if {$wire_length <= $clock_wire_limit} continue
     incr long_wires
-    set count [expr {int(ceil($wire_length / $clock_wire_limit)) - 1}]
+    set count [expr {max(1, int(ceil($wire_length / $clock_repeater_span)) - 1)}]
     $iterm disconnect
     set input $net
     for {set stage 1} {$stage <= $count} {incr stage} {

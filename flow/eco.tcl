@@ -5,8 +5,9 @@ read_db $build/drt/$design.odb
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/eco_cells.tcl
 
-# The skew that the trim below leaves at most, at the slow corner; the limit is 0.8 ns.
-set eco_skew_window 0.7
+# The skew that the trim below leaves at most, at the slow corner. The limit is 0.8 ns, and a trim
+# to 0.7 ns grew to 0.79 ns at the final extraction of a fresh build of f90faad.
+set eco_skew_window 0.65
 # The clock slew that a register pin may keep at the slow corner. Sign-off's limit, 150 ps, holds
 # at the typical corner, where the same wire gave 0.83 times the slow corner's slew.
 set eco_clock_slew 0.15

@@ -2,7 +2,8 @@ source flow/config.tcl
 set_thread_count 2
 set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "slow"}]
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/final/$design.odb"}]
-set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final/$design.spef"}]
+set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final/parasitics/$corner.spef"}]
+set fast_spef_file [expr {[info exists ::env(SPEF_FAST)] ? $::env(SPEF_FAST) : "$build/final/parasitics/fast.spef"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${design}_func.sdc"}]
 set failures 0
 
@@ -24,6 +25,25 @@ foreach file [list $odb_file $spef_file $sdc_file] {
     exit 1
   }
 }
+
+# CORNER PARASITICS
+# Each corner is timed on its own extraction. flow/timing.tcl writes them from one extraction with
+# the capacitance unit scaled as sign-off scales it, so the unit tells the corner.
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+set spef_in [open $spef_file]
+set spef_head [read $spef_in 4096]
+close $spef_in
+if {![regexp -line {^\*C_UNIT\s+(\S+)\s+PF} $spef_head -> spef_scale]} {
+  result parasitics - - 0 "$spef_file has no *C_UNIT line in PF"
+  exit 1
+}
+if {![dict exists $capacitance_scale $corner] || abs($spef_scale - [dict get $capacitance_scale $corner]) > 1e-6} {
+  result parasitics $spef_scale [expr {[dict exists $capacitance_scale $corner] ? [dict get $capacitance_scale $corner] : "-"}] 0 \
+    "$spef_file is not the $corner corner's extraction"
+  exit 1
+}
+result parasitics $spef_scale [dict get $capacitance_scale $corner] 1 "$corner corner from [file tail $spef_file]"
+
 read_db $odb_file
 define_corners $corner
 foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
@@ -397,14 +417,15 @@ if {[llength $chain_errors] == 0 && $shortest > 0} {
 # mixes their clock latencies.
 set ::env(LAYOUT_CORNER) fast
 set ::env(ODB) [file normalize $odb_file]
-set ::env(SPEF) [file normalize $spef_file]
+set ::env(SPEF) [file normalize $fast_spef_file]
 set ::env(SDC) [file normalize $sdc_file]
 catch {exec openroad -no_init -exit [info script] 2>@1} output
-set lines [lsearch -all -inline -regexp [split $output \n] {^clock_skew_fast }]
-if {[llength $lines] == 1} {
-  puts [lindex $lines 0]
-  if {[regexp { FAIL } [lindex $lines 0]]} { incr failures }
-} else {
+set lines [lsearch -all -inline -regexp [split $output \n] {^(parasitics|clock_skew_fast) }]
+foreach line $lines {
+  puts $line
+  if {[regexp { FAIL } $line]} { incr failures }
+}
+if {![llength [lsearch -all -regexp $lines {^clock_skew_fast }]]} {
   result clock_skew_fast - "0.80 ns" 0 "the fast corner session gave no figure: [lindex [split [string trim $output] \n] end]"
 }
 

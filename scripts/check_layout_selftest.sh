@@ -31,6 +31,13 @@ run_bad_case placed ODB="$build/place/lydney_mc.odb"
 expect_line placed '^clock_skew_slow .* FAIL  no clock tree'
 expect_line placed '^clock_insertion .* FAIL  no clock tree'
 
+# WRONG PARASITICS
+# The typical extraction given for the slow corner, and the slow one for the fast corner.
+run_bad_case typical_spef SPEF="$build/final/parasitics/typ.spef"
+expect_line typical_spef '^parasitics +1 +1.12 +FAIL  .*typ.spef is not the slow corner'
+run_bad_case slow_spef_fast SPEF_FAST="$build/final/parasitics/slow.spef"
+expect_line slow_spef_fast '^parasitics +1.12 +0.88 +FAIL  .*slow.spef is not the fast corner'
+
 # BROKEN SCAN CHAIN
 if ! "$openroad" -exit tests/cases/layout_break_chain.tcl > "$out/break_chain.log" 2>&1; then
   echo "check_layout selftest: the broken chain case could not be made"

@@ -26,6 +26,18 @@ step() {
   fi
 }
 
+# TOOLS
+echo "=== tools"
+echo "openroad $(openroad -version 2>&1 | tail -n 1)"
+yosys -V
+klayout -v
+iverilog -V 2>&1 | head -n 1
+verilator --version
+signoff --version 2>&1 | head -n 1
+echo "PDK_ROOT $PDK_ROOT, standard-cell Liberty $(sed -n 's/.*\$Revision: \([0-9.]*\) \$.*/\1/p' "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" | head -n 1)"
+git log -1 --format='commit %H' 2>/dev/null
+git status --short --untracked-files=no | sed 's/^/changed: /'
+
 # LAYOUT
 # Nothing below can run without the GDS, so a failed build ends the run.
 make gds || { echo "signoff: the layout did not build"; exit 1; }

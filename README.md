@@ -144,6 +144,12 @@ The sign-off command does not trace scan chains or measure the figures below, so
 scripts do. Each fails when it cannot run, and each has a self-test that must see it fail on a
 bad input.
 
+`make check-layout` times the slow corner on the slow extraction and the fast corner on the fast
+one (`build/final/parasitics/slow.spef` and `fast.spef`, written by the final stage with the
+capacitance scaled by 1.12 and 0.88 as sign-off scales it), and fails on a SPEF whose scale does
+not match its corner. It reads the kit's standard-cell Liberty, revision 0.1.4, as the flow does.
+The sign-off command reads the platform's copy, revision 0.1.3.
+
 | Check | Command | Bad inputs |
 |---|---|---|
 | Scan shift through all 8 chains on the final netlist, flush and random data, all four groups (R1, R2) | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
@@ -151,7 +157,7 @@ bad input.
 | Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
 | Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3) | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
 | Hand-off views against the final database | `make views` | `tests/cases/views_broken.tcl` |
-| Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad | `make check-layout` | the placed database; `tests/cases/layout_break_chain.tcl` |
+| Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad, each corner on its own extraction | `make check-layout` | the placed database; the typical SPEF for the slow corner and the slow SPEF for the fast one; `tests/cases/layout_break_chain.tcl` |
 | Pad order against `doc/pinout.rst` | `make check-floorplan` | `tests/cases/pinout_swapped_pads.rst` |
 | Shift-pattern ranking for workload (b) | `scripts/rank_shift_patterns.py` | `tests/cases/shift_candidates_bad.txt` |
 
