@@ -58,7 +58,7 @@ $(BUILD)/eco_test/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl flow/e
 	$(stamp)
 $(BUILD)/final/inputs.sha: $(BUILD)/eco_test/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb flow/gds.tcl flow/stream.py flow/fill.py $(FLOW) FORCE
+$(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb flow/gds.tcl flow/stream.py flow/fill.py flow/gds_write.py $(FLOW) FORCE
 	$(stamp)
 
 # STAGES

@@ -33,4 +33,9 @@ exec klayout -zz -r flow/fill.py -rd step=activ -rd seal_ring=70.0 \
 exec klayout -zz -r flow/fill.py -rd step=metal -rd seal_ring=70.0 \
   -rd input_file=${stage}_active_fill.gds -rd output_file=${stage}_metal_fill.gds >@ stdout 2>@ stderr
 exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/filler.py -rd no_activ -rd no_metal \
-  -rd output_file=$stage.gds ${stage}_metal_fill.gds >@ stdout 2>@ stderr
+  -rd output_file=${stage}_filled.gds ${stage}_metal_fill.gds >@ stdout 2>@ stderr
+
+# TIMESTAMPS
+# KLayout stamps the write time into every library and cell record, so two builds of one layout
+# gave different bytes. The last copy is written without them.
+exec klayout -zz -r flow/gds_write.py -rd input_file=${stage}_filled.gds -rd output_file=$stage.gds >@ stdout 2>@ stderr
