@@ -74,19 +74,67 @@ receiver runs on its own tree from the north pad, and the serial clocks leave th
 registers on ``core_clk``, so the serial ports add no clock domain. The input budgets of every port
 are listed in :doc:`interface`.
 
-The timing exceptions are few, and each has its reason in the SDC.
+The timing exceptions are few, and each has its reason in the SDC. Every mode first holds its
+static pins by case analysis.
 
-* ``host_clk`` and ``core_clk`` are asynchronous. Every path between them goes through the host
-  FIFO or a synchronizer and is bounded at 10 ns, with no hold check.
-* ``rst_n`` and ``host_rst_n`` are bounded at 10 ns in every mode, with no hold check.
-* The serial data inputs carry a multicycle of 3 for setup and 2 for hold to ``core_clk``, because
-  each receiver samples three core cycles after the edge that raised its serial clock.
-* In shift, ``scan_en`` carries a multicycle of 4 for setup and 3 for hold, because it is sampled
-  once per four-cycle round.
+==============================  ========  ========  ========  ========
+Pin held by case analysis       func      bist      shift     capture
+==============================  ========  ========  ========  ========
+``test_mode``                   0         0         1         1
+``bist_en``                     0         1         0         0
+``scan_en``                     0         0         not set   0
+``bist_mode`` register, Q       0         1         not set   0
+``scan_en_int`` register, Q     0         0         not set   not set
+==============================  ========  ========  ========  ========
+
+* ``test_mode`` and ``bist_en`` are static pins, set before ``rst_n`` is released and held to the
+  end of the mode.
+* ``scan_en`` acts only in test mode, so func and bist hold it low, and capture holds it low for
+  the capture cycle. Shift times it as an input.
+* ``bist_mode`` loads the synchronized ``bist_en`` only while the core reset is held and keeps it
+  until the next ``rst_n``, so it is constant in func and bist. Every scan pattern loads it with 0
+  for capture. In shift it changes with the scan data.
+* The phase controller clears ``scan_en_int`` on every core edge while ``test_mode`` is low, so the
+  scan enable of every register is constant in func and bist.
+
+The path exceptions follow.
+
+* ``host_clk`` and ``core_clk`` are asynchronous (func, bist). Every path between them goes
+  through the host FIFO or a synchronizer and is bounded at 10 ns, with no hold check.
+* ``rst_n`` and ``host_rst_n`` are bounded at 10 ns in every mode, with no hold check, because
+  both assert asynchronously.
+* The serial data inputs carry a multicycle of 3 for setup and 2 for hold to ``core_clk`` (func,
+  bist), because each receiver samples three core cycles after the edge that raised its serial
+  clock. The assertions ``adc_sample_three_after_rise`` and ``enc_sample_three_after_rise`` in
+  ``rtl/lmc_capture.sv`` hold the sample enable to that edge.
 * In func and bist the scan data arcs of the eight chain heads are disabled, because their scan
   input is a ``host_data`` pad net that function never selects.
-* In shift the scan-in pins of chains 0 to 5 have a false path to ``shift_clk3``, because the host
-  receiver's data input is deselected during shift.
+* In shift ``scan_en`` carries a multicycle of 4 for setup and 3 for hold to the ``scan_request``
+  register, because the phase controller loads it from the pin only when ``round_phase`` is 3,
+  once in every four-cycle round. The assertion ``scan_request_once_per_round`` in
+  ``rtl/lmc_clock_reset.sv`` checks that ``scan_request`` stays unchanged in the other three cycles.
+* In shift the ``bist_mode`` register has a false path to the D pins of every scan flop, to the
+  SRAM inputs other than the clocks, ``DLY`` and ``BIST_EN``, and to every output. ``bist_mode``
+  sits on chain 1 and changes with the scan data, while every scan flop takes its scan input,
+  every macro enable is forced low and only the scan-out pins are read. Its own scan link (SCD)
+  stays timed.
+* In shift the data inputs (``host_data``, ``host_valid``, ``adc_sdo``, ``enc_sdo``) have a false
+  path to the D pins of every scan flop. These inputs reach functional D pins, the host receiver
+  among them, but every scan flop takes its scan input in shift. A hold repair of these paths
+  would add the whole tree latency as delay on the serial data inputs, which func times against
+  ``adc_sclk`` and ``enc_sclk``. The scan-in paths into SCD stay timed.
+
+Both shift false paths rest on the scan enable (SCE) being high at every scan flop whenever a group
+shifts. The scan run of ``make check-netlist`` samples the SCE pin of every ``sg13g2_sdfrbpq``
+cell at each rising edge of its own CLK pin from the first to the last shift edge, and fails on 0,
+X or Z, on a flop that missed one of its group's shift edges and on a run with no flop or no edge.
+Its bad case ``netlist_scan_enable_low`` ties the SCE of one host receiver register low and
+fails. On a netlist written from the placed database it printed the following line, which
+the scan run must print to pass.
+
+.. code-block:: text
+
+   NETSIM PASS scan: SCE high at 9,902 scan flops on every one of 14,912 shift edges
 
 Resets
 ------
@@ -205,6 +253,46 @@ SPEF       ``lydney_mc_slow.spef``, ``_typ.spef``,           ``flow/extract.tcl`
 SDC        ``lydney_mc_func.sdc``, ``_shift.sdc``,           ``write_sdc`` after ``read_sdc`` of the mode's file in
            ``_capture.sdc``, ``_bist.sdc``                   ``constraints/`` on the final database
 =========  ================================================  ====================================================
+
+Liberty behind the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads the Liberty of the PDK (``$PDK_ROOT/ihp-sg13g2/libs.ref``, set in
+``flow/config.tcl``) for the standard cells, pads and SRAMs. The sign-off command takes the
+standard cells from its own copy in the OpenROAD flow platform
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which is an older revision. The revisions below are
+those in the file headers, and they are the same at the slow, typical and fast corners.
+
+======================================  =================  ========  ===========
+Library                                 Copy               Revision  Header date
+======================================  =================  ========  ===========
+``sg13g2_stdcell``                      PDK                0.1.4     4 Nov 2025
+``sg13g2_stdcell``                      OpenROAD platform  0.1.3     13 Jun 2025
+``sg13g2_io``                           PDK                0.0.1     8 May 2024
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``    PDK                1.0.4     22 Feb 2023
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``    PDK                1.0.0     27 Aug 2025
+======================================  =================  ========  ===========
+
+The two standard-cell revisions differ in about 5,000 lines of each corner file, among them pin
+capacitance ranges, ``sdf_cond`` expressions and cell footprints.
+
+==========================  ============================================================
+View                        Liberty
+==========================  ============================================================
+Liberty, each corner        read directly, the corner's PDK files: standard cells 0.1.4,
+                            pads 0.0.1, SRAMs 1.0.4 and 1.0.0
+SDC, each mode              written in a session with the PDK's slow files, which only
+                            resolve the pins of the constraints
+netlists, LEF, GDS          none read, written from the final database, whose cells
+                            synthesis and the OpenROAD stages chose with the PDK's files
+SPEF                        none, ``flow/extract.tcl`` reads the database and the PDK's
+                            extraction rules
+sign-off timing             standard cells 0.1.3 from the OpenROAD platform, pads 0.0.1
+                            from the PDK (``extra_lib`` in ``signoff/lydney_mc.toml``)
+==========================  ============================================================
+
+The Liberty models therefore rest on the same standard-cell revision as the flow's own timing, and
+the sign-off timing figures in these notes rest on the older one.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -136,13 +136,14 @@ run_check() {
 
   local prepare=(python3 "$benches/prepare_netlist.py" "$netlist" "$folder/netlist.v")
   [ "$check" = scan ] || [ "$check" = capture ] && prepare+=(--chains "$folder/chains.txt")
+  [ "$check" = scan ] && prepare+=(--scan-enables "$folder/scan_enables.svh")
   [ -n "$edit" ] && prepare+=(--edit "$edit")
   if ! "${prepare[@]}" > "$folder/prepare.log" 2>&1; then
     cat "$folder/prepare.log"
     echo "NETSIM FAIL $check: the netlist could not be prepared"
     return 1
   fi
-  grep -E '^(chains|edit):' "$folder/prepare.log"
+  grep -E '^(chains|scan enables|edit):' "$folder/prepare.log"
 
   local plusargs=(+seed=1)
   if [ "$check" = scan ] || [ "$check" = capture ]; then
@@ -183,6 +184,11 @@ run_check() {
   fi
   if ! grep -qx "NETSIM PASS $check" "$folder/$check.log" || grep -q "FAIL" "$folder/$check.log"; then
     echo "NETSIM FAIL $check: the bench did not pass"
+    return 1
+  fi
+  # The shift constraints rest on this line, so the scan check cannot pass without it.
+  if [ "$check" = scan ] && ! grep -q "^NETSIM PASS scan: SCE high at" "$folder/$check.log"; then
+    echo "NETSIM FAIL scan: no result for the scan enable of the scan flops"
     return 1
   fi
 }

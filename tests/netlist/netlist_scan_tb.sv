@@ -43,9 +43,42 @@ module netlist_scan_tb;
   task automatic fail(input string message);
     $display("SCAN FAIL %s (at %0t)", message, $realtime);
     failures++;
-    if (failures == REPORT_LIMIT) begin
+    if (failures >= REPORT_LIMIT) begin
       $display("NETSIM FAIL scan: stopped after %0d failures", failures);
       $finish;
+    end
+  endtask
+
+  function automatic string grouped(input int value);
+    string text = "";
+    while (value >= 1000) begin
+      text = {$sformatf(",%03d", value % 1000), text};
+      value = value / 1000;
+    end
+    return {$sformatf("%0d", value), text};
+  endfunction
+
+  // SCAN ENABLE AT EVERY FLOP
+  // The shift constraints cut the paths into the D pins of scan flops from bist_mode and from the
+  // data inputs, because every scan flop takes SCD during shift. Each scan flop's SCE is therefore
+  // sampled at every rising edge of its own CLK pin between the first and the last shift edge.
+  logic sampling = 1'b0;
+  logic sampled_edge = 1'b0;
+  realtime first_edge_time = 0.0;
+  int shift_edges_sampled = 0;
+  int enable_low_samples = 0;
+
+  `include "scan_enables.svh"
+
+  task automatic scan_enable_low(input int index, input logic value);
+    int edge_number;
+    enable_low_samples++;
+    if (enable_low_samples == 1) begin
+      edge_number = $rtoi(($realtime - first_edge_time) / 10.0 + 0.5) + 1;
+      $display("NETSIM FAIL scan: SCE of %s is %b at edge %0d, shift %0d of group %0d", scan_flop_name[index], value,
+               edge_number, (edge_number - FIRST_SHIFT_EDGE - scan_flop_group[index]) / GROUPS + 1,
+               scan_flop_group[index]);
+      failures++;
     end
   endtask
 
@@ -57,6 +90,8 @@ module netlist_scan_tb;
     int longest;
     int length;
     int shift;
+    int scan_flop_total;
+    int enable_faults;
     logic [GROUPS-1:0] want;
     logic expected [CHAINS];
 
@@ -115,9 +150,18 @@ module netlist_scan_tb;
     while (1) begin
       @(posedge clk);
       edge_count++;
+      if (edge_count == 1)
+        first_edge_time = $realtime;
       @(negedge clk);
       if (edge_count == SAMPLING_EDGE - 4)
         scan_en = 1'b1;
+      if (edge_count == FIRST_SHIFT_EDGE - 1)
+        sampling = 1'b1;
+
+      // Every probe of the last rising edge has run by this falling edge.
+      if (sampled_edge)
+        shift_edges_sampled++;
+      sampled_edge = 1'b0;
 
       // Exactly one group pulses at each edge from the first shift edge, in the order 0 to 3.
       want = '0;
@@ -166,6 +210,7 @@ module netlist_scan_tb;
       if (edge_count == FIRST_SHIFT_EDGE + GROUPS * total_bits - 1)
         break;
     end
+    sampling = 1'b0;
 
     // VERDICT
     for (int group = 0; group < GROUPS; group++)
@@ -178,6 +223,35 @@ module netlist_scan_tb;
         fail($sformatf("chain %0d compared only %0d random bits", chain, random_compared[chain]));
     end
     $display("scan: %0d shifts per group, %0d core edges", total_bits, edge_count);
+
+    // A probe list that misses flops, or a flop that was not sampled on each of its group's
+    // shift edges, fails here, so the SCE result can never rest on fewer samples.
+    scan_flop_total = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      scan_flop_total += lengths[chain];
+    enable_faults = enable_low_samples;
+    if (SCAN_FLOPS == 0 || SCAN_FLOPS != scan_flop_total) begin
+      fail($sformatf("SCE probes on %0d scan flops, the chains hold %0d", SCAN_FLOPS, scan_flop_total));
+      enable_faults++;
+    end
+    for (int index = 0; index < SCAN_FLOPS; index++) begin
+      if (enable_samples[index] != total_bits) begin
+        fail($sformatf("SCE of %s sampled at %0d shift edges, expected %0d", scan_flop_name[index],
+                       enable_samples[index], total_bits));
+        enable_faults++;
+        break;
+      end
+    end
+    if (shift_edges_sampled == 0 || shift_edges_sampled != GROUPS * total_bits) begin
+      fail($sformatf("SCE sampled on %0d shift edges, expected %0d", shift_edges_sampled, GROUPS * total_bits));
+      enable_faults++;
+    end
+    if (enable_low_samples != 0)
+      $display("NETSIM FAIL scan: SCE not high in %0d samples", enable_low_samples);
+    else if (enable_faults == 0)
+      $display("NETSIM PASS scan: SCE high at %s scan flops on every one of %s shift edges", grouped(SCAN_FLOPS),
+               grouped(shift_edges_sampled));
+
     if (failures == 0)
       $display("NETSIM PASS scan");
     else

@@ -152,12 +152,37 @@ def trace_chains(instances):
     return chains
 
 
+def write_scan_enables(path, chains):
+    # One probe per scan flop on its own CLK and SCE pins, in chain order, for the scan bench. Each
+    # probe counts the rising edges of CLK during shift and reports any SCE value other than 1.
+    flops = [(chain, flop.name) for chain, members in enumerate(chains) for flop in members]
+    with open(path, "w") as file:
+        file.write("localparam int SCAN_FLOPS = %d;\n" % len(flops))
+        file.write("localparam int SCAN_FLOP_SLOTS = %d;\n\n" % max(len(flops), 1))
+        file.write("string scan_flop_name [SCAN_FLOP_SLOTS];\n")
+        file.write("int scan_flop_group [SCAN_FLOP_SLOTS];\n")
+        file.write("int enable_samples [SCAN_FLOP_SLOTS];\n\n")
+        file.write("initial begin\n")
+        for index, (chain, name) in enumerate(flops):
+            quoted = name.replace("\\", "\\\\").replace('"', '\\"')
+            file.write('  scan_flop_name[%d] = "%s";\n' % (index, quoted))
+            file.write("  scan_flop_group[%d] = %d;\n" % (index, chain // 2))
+            file.write("  enable_samples[%d] = 0;\n" % index)
+        file.write("end\n\n")
+        for index, (chain, name) in enumerate(flops):
+            pin = "dut.\\%s ." % name
+            file.write("always @(posedge %sCLK) if (sampling) begin enable_samples[%d]++; sampled_edge = 1'b1; "
+                       "if (%sSCE !== 1'b1) scan_enable_low(%d, %sSCE); end\n" % (pin, index, pin, index, pin))
+    print("scan enables: %d SCE pins probed" % len(flops))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--edit")
     parser.add_argument("--chains")
+    parser.add_argument("--scan-enables")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as file:
@@ -195,6 +220,10 @@ def main():
         print("chains: lengths " + " ".join(str(length) for length in lengths))
         print("chains: %d scan flops, all in chains, %d flops outside" % (len(scan_flops), len(plain_flops)))
         print("lengths: " + " ".join("+length%d=%d" % (chain, length) for chain, length in enumerate(lengths)))
+        if arguments.scan_enables:
+            write_scan_enables(arguments.scan_enables, chains)
+    elif arguments.scan_enables:
+        fail("the scan enable probes need --chains")
 
     if arguments.edit:
         apply_edits(arguments.edit, kept)

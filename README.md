@@ -152,7 +152,7 @@ The sign-off command reads the platform's copy, revision 0.1.3.
 
 | Check | Command | Bad inputs |
 |---|---|---|
-| Scan shift through all 8 chains on the final netlist, flush and random data, all four groups (R1, R2) | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
+| Scan shift through all 8 chains on the final netlist, flush and random data, all four groups, and SCE high at every scan flop on every shift edge, the proof of the two shift-mode false paths (R1, R2) | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
 | BIST on the final netlist (R4) | `make check-netlist` | `tests/cases/netlist_bist_stuck_data_bit.edit` |
 | Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
 | Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3) | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
