@@ -61,8 +61,31 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
 set slew_buffers 0
+set moved_repeaters 0
 dict for {net pins} $slow_pins {
   set pins [lsort -command compare_x $pins]
+
+  # A tree-stage repeater that a macro pushed back to its driver's side leaves the whole wire
+  # across the macro on its output (final_axis[2], 0.22 pF and 0.18 ns). Such a repeater, whose
+  # loads are all slow, moves beside them, so that the long wire ends on its input.
+  set db_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set driver [lindex [lmap iterm [$db_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set loads [lmap iterm [$db_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {$driver ne "" && [string match clock_repeater_* [[$driver getInst] getName]] && [llength $loads] == [llength $pins]} {
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set repeater [$driver getInst]
+    $repeater setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    dict unset masters_before [$repeater getName]
+    incr moved_repeaters
+    continue
+  }
+
   for {set first 0} {$first < [llength $pins]} {incr first 8} {
     set loads [lrange $pins $first [expr {$first + 7}]]
     set x 0.0
@@ -79,7 +102,7 @@ dict for {net pins} $slow_pins {
     [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
   }
 }
-puts "eco: $slew_buffers clock buffers for [llength [concat {*}[dict values $slow_pins]]] clock pins over $eco_clock_slew ns at the slow corner"
+puts "eco: $slew_buffers clock buffers and $moved_repeaters moved repeaters for [llength [concat {*}[dict values $slow_pins]]] clock pins over $eco_clock_slew ns at the slow corner"
 
 # CLOCK SKEW TRIM
 # The skew rounds of the tree stage work on placement estimates, which the routed wires miss by
