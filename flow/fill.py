@@ -74,7 +74,7 @@ elif step == "metal":
             self.regions = []
 
         def put(self, ix, iy, tile, region, dbu, clip):
-            self.regions.append(region.dup())
+            self.regions.append((ix, iy, region.dup()))
 
     space = int(round(METAL_SPACE * um))
     columns = int(top.dbbox().right / METAL_TILE) + 1
@@ -115,6 +115,9 @@ elif step == "metal":
         processor.output("free", tiles)
         processor.queue(f"_output(free, (_tile.sized(-{space // 2}) & inside) - metal.sized({space}) - keep_out)")
         processor.execute(f"{name} fill region")
+        # The processor's threads hand in the tiles in no fixed order, and the fill cells follow
+        # that order in the GDS, so the tiles are sorted first.
+        tiles.regions = [region for ix, iy, region in sorted(tiles.regions, key=lambda tile: tile[:2])]
         open_area = sum(region.area() for region in tiles.regions)
 
         # FILL PASSES
