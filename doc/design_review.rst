@@ -138,7 +138,7 @@ Later changes
      - Shift groups that follow regions cannot be balanced, because the lane alone holds about 4,300 flip-flops against a share of 2,480, and the first placement gave chains of 216 to 2,357 flops. Balanced by register blocks in ``lmc_core`` instead, every group spans the whole core, and the first clock tree then reached 4.00 ns of insertion and 3.77 ns of spread against 3.5 ns and 0.8 ns.
      - high
      - The groups are balanced by blocks. The clock tree takes early feeds for large gated branches, buffers long tree wires, repeats long register clock wires and delays early branches (run record "Clock tree balance"), and the ECO stage trims the skew on the extracted slow corner (run record "Sign-off run of 74fbab6").
-     - ``make check-layout`` (``clock_skew_slow`` and ``clock_skew_fast``) on the final layout. Both corners meet in the release run of 61373b4 (0.74 ns slow, 0.48 ns fast), figures in :doc:`integration`. ``make check-floorplan`` (``chain_balance``) and ``make check-layout`` (``scan_chain_balance``) hold the chains within 5%
+     - ``make check-layout`` (``clock_skew_slow`` and ``clock_skew_fast``) on the final layout. Both corners meet in the build of c65599b, each on its own extraction (0.70 ns slow, 0.42 ns fast), figures in :doc:`integration`. The release run of 61373b4 gave 0.74 ns on the typical extraction, and its fresh rebuild 0.79 ns on the slow one. ``make check-floorplan`` (``chain_balance``) and ``make check-layout`` (``scan_chain_balance``) hold the chains within 5%
    * - C3
      - ``scan_en`` was sampled at every core edge, but a shift input has 20 ns of the 40 ns group period, so the pin could not meet a one-cycle path and the start of shift was uncertain by one core cycle.
      - medium

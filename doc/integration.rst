@@ -129,8 +129,8 @@ shifts. The scan run of ``make check-netlist`` samples the SCE pin of every ``sg
 cell at each rising edge of its own CLK pin from the first to the last shift edge, and fails on 0,
 X or Z, on a flop that missed one of its group's shift edges and on a run with no flop or no edge.
 Its bad case ``netlist_scan_enable_low`` ties the SCE of one host receiver register low and
-fails. On a netlist written from the placed database it printed the following line, which
-the scan run must print to pass.
+fails. On the final netlist of c65599b it printed the following line, which the scan run must
+print to pass.
 
 .. code-block:: text
 
@@ -415,7 +415,10 @@ State of release 1.0
 --------------------
 
 Release 1.0 is commit 61373b4. Its release run, ``make signoff`` in a clone whose stages were built
-from the same inputs (record ``runs/release_1_0.rst``), ended ``SIGNOFF PASS`` for both workloads for both workloads.
+at 74fbab6 and brought forward (record ``runs/release_1_0.rst``), ended ``SIGNOFF PASS`` for both
+workloads, but a fresh clone of it built another layout that failed port skew in capture, so it is
+not signed off. The layout of c65599b, which replaces it, is in ``runs/signoff_run_c65599b.rst``
+with its figures. The table below is the release run's.
 Timing is with extracted parasitics and 5% OCV, at the slow corner with maximum RC and at the fast
 corner with minimum RC.
 

@@ -569,21 +569,21 @@ Its skew must stay within 0.8 ns across all groups, its insertion delay within 3
 The clock pad is at the middle of the south edge and the north band is about 2.3 mm away in the restated core, so the insertion estimated for 2 mm (3.4 to 3.6 ns) already sat at the limit.
 ``flow/cts.tcl`` therefore builds the top of the tree itself, as a trunk up the middle channel, and leaves only the branches below the trunks to the tree builder.
 
-* Root. The ``clk`` pad net drives the four group gates and the root branch. The gates sit 8 um apart at the mouth of the middle channel, 15 um above the south edge of the core and straight above the pad, with the 13 phase controller registers beside them.
+* Root. The ``clk`` pad drives the four group gates and the first buffer of the root branch directly, with no tree on its net. The gates sit 8 um apart at the mouth of the middle channel, 15 um above the south edge of the core and straight above the pad, with the 13 phase controller registers beside them. A tree on the pad net put two ``sg13g2_buf_16`` stages (0.27 ns at the slow corner) ahead of every register.
 * Trunks. Each group clock runs from its gate up the middle channel and then across to the centre of its sinks, the registers and macros below the gate, found through the functional clock gates and the host clock mux. A centre that falls on a macro row moves into the channel. Every trunk has the same number of ``sg13g2_buf_16`` stages, one per 550 um of the longest trunk plus one, spaced evenly along its path, so the trunks match in stage count whatever their length. A stage costs about 0.12 ns, mostly the buffer's own delay, so the trunks take as few stages as their wires allow. The first stage sits beside the gate, whose own drive is weak.
-* Functional clock gates take the clock ahead of the end of their trunk, so that the deeper branches below them land with the rest. A gate with up to 64 registers below it takes the clock one stage ahead and a larger one three stages ahead, each kind of a group through its own ``sg13g2_buf_16`` driver.
-* Branches. Below the trunks, ``clock_tree_synthesis`` builds a tree on every clock net from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with leaf clusters of at most 8 sinks within 100 um, because the kit's fanout limit of 8 holds on clock nets too. ``repair_clock_nets`` then buffers the long wires between the builder's upper levels.
-* Register wires. The builder hangs some registers straight on an upper-level net, at the end of up to 0.9 mm of wire. Every register clock wire longer than 300 um gets ``sg13g2_buf_8`` repeaters spaced evenly along its path, which keeps the clock slew at the registers within 150 ps at the typical corner (run record "Sign-off run of 74fbab6").
+* Functional clock gates and the host clock mux take the clock ahead of the end of their trunk, so that the deeper branches below them land with the rest. A gate or mux with up to 64 registers below it takes the clock one stage ahead and a larger one three stages ahead, each kind of a group through its own ``sg13g2_buf_16`` driver. The mux's own delay and tree had put the host link's pad registers 0.52 ns after the mean of the port registers in capture.
+* Branches. Below the trunks, ``clock_tree_synthesis`` builds a tree on every clock net from ``sg13g2_buf_16`` on the upper levels and ``sg13g2_buf_8`` at the leaves, with leaf clusters of at most 8 sinks within 100 um, because the kit's fanout limit of 8 holds on clock nets too. A leaf drives about 40 fF, where a ``buf_8`` is 12 ps slower than a ``buf_16`` at the slow corner but loads the level above with half the input capacitance. ``repair_clock_nets`` then buffers the long wires between the builder's upper levels.
+* Register wires. The builder hangs some registers straight on an upper-level net, at the end of up to 1.2 mm of wire. Every register clock wire longer than 300 um gets one ``sg13g2_buf_16`` repeater for each 400 um of its length, at least one, spaced evenly along its path. Repeaters of ``sg13g2_buf_8`` every 300 um had put the host link's pad register three stages behind its neighbours, and a span of 600 um left 0.28 ns of slew at the slow corner at global route.
 * SRAM clock pins. Each SRAM takes its clock from an ``sg13g2_buf_8`` of its own beside its clock pins.
 * Balance. The tree builder balances each net's own tree but not the branches of one group against each other. In up to eight rounds, each branch whose registers all arrive more than 0.4 ns before the latest register gets a chain of up to six ``sg13g2_buf_8`` at its head, one for each 0.12 ns of its gap. The balance stops at the host clock mux (run records "Clock tree balance" and "Clock tree and test-mode constraints for closure").
 * Root branch. The phase controller must keep step with the groups that it steers, so its registers hang on a delay line of ``sg13g2_buf_16`` stages beside the pad. It starts with as many stages as a trunk and is lengthened until its median latency is within 0.05 ns of the median over all registers.
 * Clock nets route on Metal4 and Metal5, since Metal3's resistance per micron is 2.4 times Metal4's. The clock tree stage then repairs setup and hold on the built tree, hold with a 50 ps margin.
-* Skew trim. The balance works on placement estimates, which long routed wires miss by up to 0.12 ns. The ECO stage therefore measures every register's clock arrival on the extracted slow corner and gives registers more than 0.7 ns before the latest one ``sg13g2_buf_8`` stages on their leaf net, at most 8 registers to a buffer, before it repairs timing.
+* Skew trim. The balance works on placement estimates, which long routed wires miss by up to 0.12 ns. The ECO stage therefore measures every register's clock arrival on the extracted slow corner and gives registers more than 0.65 ns before the latest one ``sg13g2_buf_8`` stages on their leaf net, at most 8 registers to a buffer, before it repairs timing. A trim to 0.7 ns had grown to 0.79 ns at the final extraction.
 
 In test mode the host domain hangs on the trunk of group 3 through ``lmc_clock_mux``.
 In functional mode the mux selects the ``host_clk`` pad, and the host receiver's registers take their own branch from the north pad.
 
-The tree of the run of 74fbab6 has four trunk stages per group, 46 register-wire repeaters, 7 SRAM clock buffers, 66 balancing buffers, 17 stages added to the root branch (``build/cts/cts.log``) and 43 skew-trim buffers from the ECO stage (``build/eco/eco.log``).
+The tree of the build of c65599b has four trunk stages per group, 36 register-wire repeaters on 30 wires, 7 SRAM clock buffers, 49 balancing buffers, 17 stages added to the root branch (``build/cts/cts.log``), and from the ECO stage 2 moved repeaters and 515 skew-trim buffers (``build/eco/eco.log``, run record "Clock tree with margin").
 Its trunks, with the centres on the die, are the following.
 
 =====  =====  =======================  =========
@@ -595,7 +595,7 @@ Group  Sinks  Centre of the sinks, um  Trunk, um
 3      2,473  1,520, 2,000             1,622
 =====  =====  =======================  =========
 
-The skew, insertion and hold-buffer figures of that run are in the state table of :doc:`integration`.
+The skew, insertion and hold-buffer figures of that build are in the state table of :doc:`integration`.
 The first tree, before the early gate feeds, the wire repair and the balancing rounds, missed both limits (run records "First clock tree" and "Clock tree balance").
 
 A group shifts once every 40 ns.

@@ -43,7 +43,8 @@ skew, fast             0.8 ns   0.48 ns                0.44 ns
 =====================  =======  =====================  ====================
 
 The latest register at the slow corner is ``u_core.g_lane[0].u_lane.final_axis[2]``, behind the
-ECO stage's clock slew buffer. These misses stand in ``signoff/pending``.
+ECO stage's clock slew buffer. These misses stood in ``signoff/pending`` until the layout of
+c65599b, which meets them (``signoff_run_c65599b.rst``).
 
 The release run
 ---------------
@@ -160,8 +161,8 @@ each of the six broken copies failed the check that it names (``doc/integration.
 Open items
 ----------
 
-The release run left nothing in ``signoff/pending``; the fresh clone's misses above stand there
-now. What else is left is listed here with its figure.
+The release run left nothing in ``signoff/pending``. What else was left is listed here with its
+figure.
 
 * Margins. Skew is 0.74 ns at the slow corner against 0.8 ns and insertion 3.44 ns against 3.5 ns,
   both at ``final_axis[2]``, which took a clock slew buffer in the ECO stage. The skew trim works

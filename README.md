@@ -9,23 +9,40 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
+**Release 1.0.1 is not yet signed off.** Its layout is that of commit c65599b, whose tree stage
+and ECO stage were reworked for clock margin (`runs/clock_tree_margin.rst`). Two builds of c65599b
+from empty build folders on this machine, a working build and a fresh clone, gave the same final
+DEF and netlist, and with the fill order fixed (098adab) the same GDS bytes. Its sign-off run
+(`runs/signoff_run_c65599b.rst`) wrote `runs/signoff.csv`. Release 1.0.1 will be named signed off
+only when `make signoff` of the release commit, in a fresh clone with an empty build folder, ends
+`signoff: 0 steps failed`. That run has not been made.
+
+The sign-off run of c65599b, workload (a) in full: every check passed, DRC (6,633 s) and LVS among
+them, except one item each of `clocks` and `record`. Those were the rows of `signoff/pending` for
+the misses of f90faad, under which nothing failed any more, so the verdict was `SIGNOFF FAIL`. The
+rows are removed, and with them removed `clocks` passed 38 of 38 items in workload (a) and (b).
+Workload (b) ran every check that gives a recorded figure, without DRC and LVS, and passed all 18.
+Setup is +0.324 ns and hold +0.035 ns, power 87.54 mW in (a), of which 32.04 mW in the clock
+network (38.2 mW before), and 51.33 mW in (b).
+
 **Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
 made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
 its documents) in a fresh clone with an empty build folder ended `signoff: 2 steps failed`. Both
 workloads failed the same two sign-off items, and every other check passed:
 
-| Item | Limit | Fresh clone of f90faad | Release run of 1.0 |
-|---|---|---|---|
-| `clocks` port skew, capture, slow corner | 0.5 ns | 0.521 ns at `u_core.u_host_link.data_q[0]` (3.308 ns, mean 2.787 ns) | within the limit |
-| `record` excepted endpoints | as recorded | 42,115 against 42,119 | 42,119 |
-| clock insertion, slow corner on its own extraction | 3.5 ns | 3.56 ns at `final_axis[2]` | 3.44 ns (typical extraction) |
-| clock skew, slow corner on its own extraction | 0.8 ns | 0.79 ns | 0.74 ns (typical extraction) |
+| Item | Limit | Fresh clone of f90faad | Release run of 1.0 | Build of c65599b |
+|---|---|---|---|---|
+| `clocks` port skew, capture, slow corner | 0.5 ns | 0.521 ns at `u_core.u_host_link.data_q[0]` (3.308 ns, mean 2.787 ns) | within the limit | 0.269 ns, worst of all modes |
+| `record` excepted endpoints | as recorded | 42,115 against 42,119 | 42,119 | written by its run |
+| clock insertion, slow corner on its own extraction | 3.5 ns | 3.56 ns at `final_axis[2]` | 3.44 ns (typical extraction) | 3.38 ns |
+| clock skew, slow corner on its own extraction | 0.8 ns | 0.79 ns | 0.74 ns (typical extraction) | 0.70 ns |
+| clock skew, fast corner on its own extraction | 0.8 ns | 0.44 ns | 0.48 ns (typical extraction) | 0.42 ns |
 
-The two builds are different layouts: the fresh clone's ECO stage put 51 skew-trim buffers where
-the release run had 43, with 2,024 hold buffers against 2,018. `make check-layout` timed both
-corners on the typical extraction, so the insertion of 3.44 ns in the release record is not the
-slow corner's figure. The misses stand in `signoff/pending`, and `runs/release_1_0.rst` gives both
-runs.
+The fresh clone of f90faad and the release run were different layouts: the fresh clone's ECO
+stage put 51 skew-trim buffers where the release run had 43, with 2,024 hold buffers against 2,018.
+`make check-layout` timed both corners on the typical extraction then, so the insertion of 3.44 ns
+in the release record is not the slow corner's figure. It now times each corner on its own
+extraction. `runs/release_1_0.rst` gives both runs of release 1.0.
 
 **RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
 bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
@@ -33,37 +50,38 @@ needs a reason from a report, a review or a failing test, and is recorded in `ru
 
 ![Routed layout](runs/routed_layout.png)
 
-Routed layout of the release run (`make picture`): cells coloured by unit, the six SRAM macros in
+Routed layout of c65599b (`make picture`): cells coloured by unit, the six SRAM macros in
 three rows, and the clock trunks up the middle channel. The placed cells by unit against the
 planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
-Figures are from the release run of 61373b4 (record `runs/release_1_0.rst`, timing by mode and
-corner in `runs/timing_release_1_0.rst`), which a fresh clone does not reproduce (above). Sign-off
-timing is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one,
-and 5% OCV.
+Figures are from the build of c65599b: sign-off figures from its sign-off run
+(`runs/signoff_run_c65599b.rst`, timing by mode and corner in `runs/timing_c65599b.rst`), own
+checks on the working build, whose final DEF and netlist equal the fresh clone's. Sign-off timing
+is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one, and 5%
+OCV.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns | WNS +0.343 ns (func, capture, bist); shift +2.193 ns | sign-off `slack` | met |
-| Hold | 0 ns | WNS +0.045 ns at the fast corner, every mode | sign-off `slack` | met |
+| Core clock, setup | 10 ns | WNS +0.324 ns (func, capture, bist); shift +2.598 ns | sign-off `slack` | met |
+| Hold | 0 ns | WNS +0.035 ns at the fast corner (capture), +0.053 ns in the other modes | sign-off `slack` | met |
 | Setpoint delivery | 128 cycles | 108 cycles | sign-off `goals`, bench `test=workload` | met |
 | ADC-to-PWM latency at one lane | 112 cycles | 84 cycles | sign-off `goals` | met |
 | Servo lanes | 1 to 3 | 1 | sign-off `goals` | met |
 | BIST | done, no fail | `bist_done` at edge 10,250, `bist_fail` low | bench `test=bist`, `make check-netlist` | met |
 | Cells | 64,000 | 57,651 after synthesis, pads and macros included | sign-off `size` | met |
 | Die area (goal at RTL freeze) | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off `goals` | met |
-| Core utilization | 52% planned | 54.1% cells and macros; 37.1% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
+| Core utilization | 52% planned | 53.8% cells and macros; 36.6% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
 | Scan chains | 8, within 5% | 1,236 to 1,240 flops (0.32%); every chain shifts flush and random data on the final netlist | `make check-layout`, `make check-netlist` | met |
-| Clock skew across groups | 0.8 ns | 0.74 ns slow, 0.48 ns fast on the typical extraction; 0.79 ns slow in a fresh clone on the slow extraction | `make check-layout` | met, 10 ps margin |
-| Clock insertion from the pad | 3.5 ns | 3.44 ns on the typical extraction; 3.56 ns in a fresh clone on the slow extraction | `make check-layout` | not met |
-| Hold buffers | 8% of cell area | 2.52% | `make check-layout` | met |
-| Serial clocks pad to pad | 12 ns | 8.03 ns (`adc_sclk`), 8.13 ns (`enc_sclk`) | `make check-layout` | met |
+| Clock skew across groups | 0.8 ns | 0.70 ns slow, 0.42 ns fast, each on its own extraction | `make check-layout` | met |
+| Clock insertion from the pad | 3.5 ns | 3.38 ns at the slow corner on its own extraction | `make check-layout` | met |
+| Hold buffers | 8% of cell area | 2.50% | `make check-layout` | met |
+| Serial clocks pad to pad | 12 ns | 7.95 ns (`adc_sclk`), 8.05 ns (`enc_sclk`) | `make check-layout` | met |
 | Clock slew | 150 ps at typical | within the limit at every clock pin | sign-off `clocks` | met |
 | Slew, load and fanout | Liberty and SDC | no pin over | sign-off `electrical` | met |
-| Static IR drop, workload (a) | 1.6% | VDD 0.85% (10.2 mV), VSS 0.70% (8.37 mV); power 93.85 mW | sign-off `ir`, `power` | met |
-| Static IR drop, workload (b) | 1.6% | VDD 0.35% (4.19 mV), VSS 0.29% (3.51 mV); power 52.90 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b`: `ir`, `power` | met |
+| Static IR drop, workload (a) | 1.6% | VDD 0.80% (9.6 mV), VSS 0.65% (7.8 mV); power 87.54 mW | sign-off `ir`, `power` | met |
+| Static IR drop, workload (b) | 1.6% | VDD 0.33% (4.0 mV); power 51.33 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b`: `ir`, `power` | met |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20; one survivor (below) | sign-off `mutants` | met |
 | Coverage | 90% lines and branches | 98.5% lines, 96.4% branches | sign-off `coverage`, also in CI | met |
 | Equivalence, RTL match, gate simulation | proved, passes | passed | sign-off `equiv`, `rtl`, `gatesim` | met |
@@ -71,7 +89,7 @@ and 5% OCV.
 | Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
 | DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
-| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in each workload; 24 of 25 in a fresh clone (excepted endpoints) | sign-off `record` | not met |
+| Record | within 2% of `runs/signoff.csv` | written by the sign-off run of c65599b, not yet compared by a later run | sign-off `record` | open |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
@@ -111,7 +129,7 @@ The test command, which CI runs from a clean clone, is:
 It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mutants`, the unit
 testbenches, the shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It took 11 minutes 16 seconds on 15 cores (clean clone of 61373b4: 6 passed, 0 failed).
+database. It took 18 minutes 7 seconds on a clean clone of 098adab (6 passed, 0 failed) while sign-off runs shared the machine, and 11 minutes 16 seconds on 61373b4 alone.
 
 The whole hand-off is:
 
@@ -127,12 +145,12 @@ one of them, so they run in turn.
 Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
 writes a database under `build/` and is remade only when the content of its inputs changes.
 Placement holds the registers on pad nets at their pads. The tree stage builds trunks to each
-scan group, repeats register clock wires longer than 300 um, gives each SRAM a clock buffer of its
+scan group with no tree on the pad net, builds `buf_8` leaves, puts one `buf_16` per 400 um on register clock wires longer than 300 um, gives each SRAM a clock buffer of its
 own, delays early branches until the groups meet, buffers SRAM read-data nets longer than 100 um
 at the macro pin, and frees `test_mode` for the slew repair. The route stage repairs the functional mode, then the shift and capture modes in sessions of
 their own. The ECO stage extracts the routed wires as sign-off does (nominal rules, capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast one), buffers register clock pins over
-0.15 ns of slew, trims the clock skew to 0.7 ns on those parasitics, repairs the functional mode
+scaled by 1.12 at the slow corner and 0.88 at the fast one), moves a tree repeater beside its loads or buffers
+register clock pins over 0.15 ns of slew, trims the clock skew to 0.65 ns on those parasitics, repairs the functional mode
 and reroutes only the nets it changed. The `eco_test` stage does the same for the hold of the
 capture and shift modes. The GDS stage streams the database, adds the kit's seal ring, fills
 Activ, GatPoly and Metal1 to Metal5 with `flow/fill.py` and TopMetal with the kit's script.
