@@ -14,16 +14,38 @@ signoff_run() {
   grep -qE "^SIGNOFF PASS" "$out.log"
 }
 
+# A step's name goes to the list of failed steps when it fails. Steps run in background branches
+# below, so the list is a file.
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name, from $(date -u +%H:%M:%S)"
   if "$@"; then
-    echo "=== $name: pass"
+    echo "=== $name: pass at $(date -u +%H:%M:%S)"
   else
-    echo "=== $name: FAIL"
-    failed+=("$name")
+    echo "=== $name: FAIL at $(date -u +%H:%M:%S)"
+    echo "$name" >> "$failed_list"
+    return 1
   fi
+}
+
+# Workload (b) starts SIGNOFF_STAGGER minutes after (a), and not before SIGNOFF_FREE_GB of memory
+# are free.
+wait_for_room() {
+  sleep $((${SIGNOFF_STAGGER:-60} * 60))
+  while [ "$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)" -lt "${SIGNOFF_FREE_GB:-24}" ]; do
+    sleep 60
+  done
+}
+
+own_checks() {
+  step "layout figures" make check-layout
+  step "layout figures, bad input" make check-layout-selftest
+  step "netlist simulations" make check-netlist
+  step "netlist simulations, bad inputs" make check-netlist-selftest
+  step "views" make views
+  step "views, bad input" make views-selftest
+  return 0
 }
 
 # TOOLS
@@ -42,26 +64,29 @@ git status --short --untracked-files=no | sed 's/^/changed: /'
 # Nothing below can run without the GDS, so a failed build ends the run.
 make gds || { echo "signoff: the layout did not build"; exit 1; }
 
-# SIGN-OFF
+# SIGN-OFF AND OWN CHECKS
 # Both workloads run every check: they differ only in the power and drop workload, (a) the
-# full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern. They run one after
-# the other: side by side, the two runs' DRC decks and power analyses took more than the 47 GB of
-# the machine, and the kernel stopped one of them. SIGNOFF_ARGS passes more options to both, such
-# as --record.
+# full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern. Run side by side
+# from the start, the two runs' DRC decks and power analyses took more than the 47 GB of the
+# machine, and the kernel stopped one of them. In the full run of workload (a) on the layout of
+# c65599b, every check but the DRC decks had ended 42 minutes in; at 60 minutes two decks of under
+# 4 GB were ending, and the single-threaded deck of the extra rules (6 GB at most, 92 minutes in
+# all) ran on alone. So (b) starts an hour after (a).
+# The project's own checks read only the final database and write only their own folders; they run
+# beside the sign-off runs, one after the other. SIGNOFF_ARGS passes more options to both runs,
+# such as --record.
 mkdir -p "$build/signoff"
-for workload in a b; do
-  step "sign-off, workload $workload" signoff_run "$workload" "$build/signoff/lydney_mc-$workload"
-done
+failed_list=$build/signoff/failed_steps
+: > "$failed_list"
+( step "sign-off, workload a" signoff_run a "$build/signoff/lydney_mc-a" ) > "$build/signoff/step_a.out" 2>&1 &
+run_a=$!
+( wait_for_room; step "sign-off, workload b" signoff_run b "$build/signoff/lydney_mc-b" ) > "$build/signoff/step_b.out" 2>&1 &
+run_b=$!
+own_checks > "$build/signoff/own_checks.out" 2>&1
+wait "$run_a" || grep -qx "sign-off, workload a" "$failed_list" || echo "sign-off, workload a" >> "$failed_list"
+wait "$run_b" || grep -qx "sign-off, workload b" "$failed_list" || echo "sign-off, workload b" >> "$failed_list"
+cat "$build/signoff/step_a.out" "$build/signoff/step_b.out" "$build/signoff/own_checks.out"
 
-# OWN CHECKS
-step "layout figures" make check-layout
-step "layout figures, bad input" make check-layout-selftest
-step "netlist simulations" make check-netlist
-step "netlist simulations, bad inputs" make check-netlist-selftest
-
-# HAND-OFF VIEWS
-step "views" make views
-step "views, bad input" make views-selftest
-
+mapfile -t failed < "$failed_list"
 echo "signoff: ${#failed[@]} steps failed${failed:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]

@@ -136,11 +136,13 @@ The whole hand-off is:
     make signoff
 
 It builds every stage to GDS, runs `signoff run signoff/lydney_mc.toml` in full for workload (a)
-and again with `-D workload=b` for the scan-shift workload, one after the other, and then the
-project's own checks with their bad-input self-tests and `make views`. It runs every step and
-exits non-zero unless all of them pass. The release run took 2 hours 11 minutes on 15 cores with nothing to rebuild (each sign-off run about an hour, 58 and 59 minutes of it in the DRC deck).
-Run side by side, the two sign-off runs took more than the machine's 47 GB, and the kernel stopped
-one of them, so they run in turn.
+and again with `-D workload=b` for the scan-shift workload, and the project's own checks with their
+bad-input self-tests and `make views`. It runs every step and exits non-zero unless all of them
+pass. Run side by side from the start, the two sign-off runs took more than the machine's 47 GB,
+and the kernel stopped one of them; so workload (b) starts an hour after (a), when (a) has only its
+DRC decks left, and the own checks run beside them (`scripts/signoff.sh`). The release run of 1.0
+took 2 hours 11 minutes on 15 cores with nothing to rebuild and the runs in turn (each sign-off
+run about an hour, 58 and 59 minutes of it in the DRC deck).
 
 Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
 writes a database under `build/` and is remade only when the content of its inputs changes.
