@@ -45,6 +45,8 @@ clone)
 clock_tree_margin       c65599b    final, flow's corner   +0.053     0          +0.036     0         0 (1)  1.30
                                    timing
 signoff_run_c65599b     c65599b    sign-off run           +0.324     0          +0.035     0         pass   1.30
+release_1_0_1 (fresh    ca576a3    sign-off run           +0.370     0          +0.031     0         pass   1.30
+clone)
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,
@@ -52,7 +54,7 @@ Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_l
 ``tree_and_route_9e58e3c.rst``, ``detailed_route_f853d1c.rst``, ``signoff_f853d1c.rst``,
 ``clock_balance.rst``, ``eco_reroute.rst``, ``full_run_02bbfc8.rst``, ``eco_incremental.rst``,
 ``placement_guide.rst``, ``clock_tree_closure.rst``, ``closure_run.rst``, ``signoff_run_74fbab6.rst``,
-``release_1_0.rst``, ``clock_tree_margin.rst``, ``signoff_run_c65599b.rst``. (1) The router's own check;
+``release_1_0.rst``, ``clock_tree_margin.rst``, ``signoff_run_c65599b.rst``, ``release_1_0_1.rst``. (1) The router's own check;
 the kit's DRC deck has not run. (2) No GDS yet. (3) The kit's deck on the GDS of f853d1c and of
 run5 found only density misses (GatPoly global, 800 um windows on Metal1 to Metal5). (4) Density
 clean; fill squares off the 5 nm grid, fixed in 071562e (see the record).

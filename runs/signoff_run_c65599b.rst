@@ -186,14 +186,20 @@ SPEF for the slow corner, the slow SPEF for the fast one). ``make check-netlist`
 and its self-test caught all seven bad cases. ``make views`` and ``make views-selftest`` passed
 (0 failed in each).
 
+Workload (b) in full
+--------------------
+
+``signoff run -D workload=b`` with every check ran later on the working build of c65599b (the same
+database and GDS as above), from 06:52 to 08:28 UTC on 24 December, while a fresh clone built
+beside it. It ended ``SIGNOFF PASS lydney_mc-b: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with ``drc`` 3 of 3 items (5,599 s), ``lvs`` 24 of 24 and ``record`` 25 of 25.
+
 Not run or open
 ---------------
 
-* No run of c65599b has ended ``SIGNOFF PASS``. The full run of workload (a) failed on the two
-  stale pending rows alone, and workload (b) ran without ``drc``, ``lvs``, the netlist proofs,
-  gate-level simulation, coverage and mutants. Its GDS is the same as (a)'s.
-* ``make signoff`` of the release commit in a fresh clone with an empty build folder, which names
-  a release signed off, has not been run.
+* The full run of workload (a) on this build failed on the two stale pending rows alone; workload
+  (b)'s full run passed (above). ``make signoff`` of the release commit ca576a3 in a fresh clone
+  passed both (``release_1_0_1.rst``), on a layout that differs from this one.
 * The ECO stage still trims 515 clock buffers (``clock_tree_margin.rst``): the tree stage balances
   on placement estimates, which group 1's routed branch missed by 0.3 ns.
 * Hold in capture at the fast corner is +0.035 ns at ``u_core.u_host_link.data_q[3]``.

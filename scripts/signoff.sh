@@ -29,15 +29,6 @@ step() {
   fi
 }
 
-# Workload (b) starts SIGNOFF_STAGGER minutes after (a), and not before SIGNOFF_FREE_GB of memory
-# are free.
-wait_for_room() {
-  sleep $((${SIGNOFF_STAGGER:-60} * 60))
-  while [ "$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)" -lt "${SIGNOFF_FREE_GB:-24}" ]; do
-    sleep 60
-  done
-}
-
 own_checks() {
   step "layout figures" make check-layout
   step "layout figures, bad input" make check-layout-selftest
@@ -66,25 +57,27 @@ make gds || { echo "signoff: the layout did not build"; exit 1; }
 
 # SIGN-OFF AND OWN CHECKS
 # Both workloads run every check: they differ only in the power and drop workload, (a) the
-# full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern. Run side by side
-# from the start, the two runs' DRC decks and power analyses took more than the 47 GB of the
-# machine, and the kernel stopped one of them. In the full run of workload (a) on the layout of
-# c65599b, every check but the DRC decks had ended 42 minutes in; at 60 minutes two decks of under
-# 4 GB were ending, and the single-threaded deck of the extra rules (6 GB at most, 92 minutes in
-# all) ran on alone. So (b) starts an hour after (a).
-# The project's own checks read only the final database and write only their own folders; they run
-# beside the sign-off runs, one after the other. SIGNOFF_ARGS passes more options to both runs,
-# such as --record.
+# full-buffer motion run and (b) the scan shift of the heaviest-ranked pattern. They run one after
+# the other. Side by side from the start, the two runs took more than the 47 GB of the machine and
+# the kernel stopped one of them. Started an hour apart (release run of ca576a3), they filled
+# the machine to 47.0 GB, 4.3 GB of it a router of another build: the sign-off process of each run
+# holds about 11.3 GB to its end, and (b)'s LVS and DRC decks ran beside (a)'s last DRC deck. The project's own checks read only the final
+# database and write only their own folders; they run beside the sign-off runs, one after the
+# other. SIGNOFF_ARGS passes more options to both runs, such as --record.
 mkdir -p "$build/signoff"
 failed_list=$build/signoff/failed_steps
 : > "$failed_list"
-( step "sign-off, workload a" signoff_run a "$build/signoff/lydney_mc-a" ) > "$build/signoff/step_a.out" 2>&1 &
-run_a=$!
-( wait_for_room; step "sign-off, workload b" signoff_run b "$build/signoff/lydney_mc-b" ) > "$build/signoff/step_b.out" 2>&1 &
-run_b=$!
+(
+  step "sign-off, workload a" signoff_run a "$build/signoff/lydney_mc-a" > "$build/signoff/step_a.out" 2>&1
+  step "sign-off, workload b" signoff_run b "$build/signoff/lydney_mc-b" > "$build/signoff/step_b.out" 2>&1
+) &
+runs=$!
 own_checks > "$build/signoff/own_checks.out" 2>&1
-wait "$run_a" || grep -qx "sign-off, workload a" "$failed_list" || echo "sign-off, workload a" >> "$failed_list"
-wait "$run_b" || grep -qx "sign-off, workload b" "$failed_list" || echo "sign-off, workload b" >> "$failed_list"
+wait "$runs"
+for workload in a b; do
+  grep -q "^=== sign-off, workload $workload: pass" "$build/signoff/step_$workload.out" 2>/dev/null ||
+    grep -qx "sign-off, workload $workload" "$failed_list" || echo "sign-off, workload $workload" >> "$failed_list"
+done
 cat "$build/signoff/step_a.out" "$build/signoff/step_b.out" "$build/signoff/own_checks.out"
 
 mapfile -t failed < "$failed_list"

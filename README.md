@@ -9,34 +9,33 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.0.1 is not yet signed off.** Its layout is that of commit c65599b, whose tree stage
-and ECO stage were reworked for clock margin (`runs/clock_tree_margin.rst`). Two builds of c65599b
-from empty build folders on this machine, a working build and a fresh clone, gave the same final
-DEF and netlist, and with the fill order fixed (098adab) the same GDS bytes. Its sign-off run
-(`runs/signoff_run_c65599b.rst`) wrote `runs/signoff.csv`. Release 1.0.1 will be named signed off
-only when `make signoff` of the release commit, in a fresh clone with an empty build folder, ends
-`signoff: 0 steps failed`. That run has not been made.
+**Release 1.0.1 (commit ca576a3) is signed off.** `make signoff` of ca576a3, in a fresh clone
+with an empty build folder, ended `signoff: 0 steps failed`: `SIGNOFF PASS` for workload (a) (30
+checks, DRC and LVS among them) and for the workload (b) variant, and every own check passing with
+each corner timed on its own extraction. The record of that run, with the tool versions, is
+`runs/release_1_0_1.rst`. Setup is +0.370 ns, hold +0.031 ns (capture, fast corner), port skew
+0.269 ns at worst, clock insertion 3.32 ns and skew 0.65 ns at the slow corner, power 88.01 mW in
+workload (a), 32.51 mW of it in the clock network, and 51.44 mW in (b).
 
-The sign-off run of c65599b, workload (a) in full: every check passed, DRC (6,633 s) and LVS among
-them, except one item each of `clocks` and `record`. Those were the rows of `signoff/pending` for
-the misses of f90faad, under which nothing failed any more, so the verdict was `SIGNOFF FAIL`. The
-rows are removed, and with them removed `clocks` passed 38 of 38 items in workload (a) and (b).
-Workload (b) ran every check that gives a recorded figure, without DRC and LVS, and passed all 18.
-Setup is +0.324 ns and hold +0.035 ns, power 87.54 mW in (a), of which 32.04 mW in the clock
-network (38.2 mW before), and 51.33 mW in (b).
+**Open after the release.** The release run's layout is not the one that the working build of
+the same flow had made: synthesis numbered the 1,961 buffers of `insbuf` in another order (9 of
+23 runs on this machine did), and placement followed the numbering. Both layouts pass sign-off.
+A change to `flow/synth.tcl` that names each of those buffers after the net it drives gave one
+netlist in seven runs (commit 88f9ed4); it changes the layout, was not signed off, and is reverted
+on main, as the first change for the next release (`runs/release_1_0_1.rst`).
 
 **Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
 made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
 its documents) in a fresh clone with an empty build folder ended `signoff: 2 steps failed`. Both
 workloads failed the same two sign-off items, and every other check passed:
 
-| Item | Limit | Fresh clone of f90faad | Release run of 1.0 | Build of c65599b |
+| Item | Limit | Fresh clone of f90faad | Release run of 1.0 | Release run of 1.0.1 |
 |---|---|---|---|---|
-| `clocks` port skew, capture, slow corner | 0.5 ns | 0.521 ns at `u_core.u_host_link.data_q[0]` (3.308 ns, mean 2.787 ns) | within the limit | 0.269 ns, worst of all modes |
-| `record` excepted endpoints | as recorded | 42,115 against 42,119 | 42,119 | written by its run |
-| clock insertion, slow corner on its own extraction | 3.5 ns | 3.56 ns at `final_axis[2]` | 3.44 ns (typical extraction) | 3.38 ns |
-| clock skew, slow corner on its own extraction | 0.8 ns | 0.79 ns | 0.74 ns (typical extraction) | 0.70 ns |
-| clock skew, fast corner on its own extraction | 0.8 ns | 0.44 ns | 0.48 ns (typical extraction) | 0.42 ns |
+| `clocks` port skew, capture, slow corner | 0.5 ns | 0.521 ns at `u_core.u_host_link.data_q[0]` (3.308 ns, mean 2.787 ns) | within the limit | 0.239 ns; 0.269 ns, worst of all modes |
+| `record` excepted endpoints | as recorded | 42,115 against 42,119 | 42,119 | 42,099, as recorded |
+| clock insertion, slow corner on its own extraction | 3.5 ns | 3.56 ns at `final_axis[2]` | 3.44 ns (typical extraction) | 3.32 ns |
+| clock skew, slow corner on its own extraction | 0.8 ns | 0.79 ns | 0.74 ns (typical extraction) | 0.65 ns |
+| clock skew, fast corner on its own extraction | 0.8 ns | 0.44 ns | 0.48 ns (typical extraction) | 0.37 ns |
 
 The fresh clone of f90faad and the release run were different layouts: the fresh clone's ECO
 stage put 51 skew-trim buffers where the release run had 43, with 2,024 hold buffers against 2,018.
@@ -50,38 +49,38 @@ needs a reason from a report, a review or a failing test, and is recorded in `ru
 
 ![Routed layout](runs/routed_layout.png)
 
-Routed layout of c65599b (`make picture`): cells coloured by unit, the six SRAM macros in
+Routed layout of release 1.0.1, from the release run's build (`flow/picture.tcl`): cells coloured by unit, the six SRAM macros in
 three rows, and the clock trunks up the middle channel. The placed cells by unit against the
 planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
-Figures are from the build of c65599b: sign-off figures from its sign-off run
-(`runs/signoff_run_c65599b.rst`, timing by mode and corner in `runs/timing_c65599b.rst`), own
-checks on the working build, whose final DEF and netlist equal the fresh clone's. Sign-off timing
-is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one, and 5%
-OCV.
+Figures are from the release run of 1.0.1 (`runs/release_1_0_1.rst`): sign-off figures from its
+two sign-off runs, own checks from its `make check-layout` and `make check-netlist`. Sign-off
+timing is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one,
+and 5% OCV. Timing by mode and corner of the earlier build of c65599b is in
+`runs/timing_c65599b.rst`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns | WNS +0.324 ns (func, capture, bist); shift +2.598 ns | sign-off `slack` | met |
-| Hold | 0 ns | WNS +0.035 ns at the fast corner (capture), +0.053 ns in the other modes | sign-off `slack` | met |
+| Core clock, setup | 10 ns | WNS +0.370 ns (func, capture, bist); shift +2.632 ns | sign-off `slack` | met |
+| Hold | 0 ns | WNS +0.031 ns at the fast corner (capture), +0.053 ns in the other modes | sign-off `slack` | met |
 | Setpoint delivery | 128 cycles | 108 cycles | sign-off `goals`, bench `test=workload` | met |
 | ADC-to-PWM latency at one lane | 112 cycles | 84 cycles | sign-off `goals` | met |
 | Servo lanes | 1 to 3 | 1 | sign-off `goals` | met |
 | BIST | done, no fail | `bist_done` at edge 10,250, `bist_fail` low | bench `test=bist`, `make check-netlist` | met |
 | Cells | 64,000 | 57,651 after synthesis, pads and macros included | sign-off `size` | met |
 | Die area (goal at RTL freeze) | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off `goals` | met |
-| Core utilization | 52% planned | 53.8% cells and macros; 36.6% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
+| Core utilization | 52% planned | 53.8% cells and macros; 36.7% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
 | Scan chains | 8, within 5% | 1,236 to 1,240 flops (0.32%); every chain shifts flush and random data on the final netlist | `make check-layout`, `make check-netlist` | met |
-| Clock skew across groups | 0.8 ns | 0.70 ns slow, 0.42 ns fast, each on its own extraction | `make check-layout` | met |
-| Clock insertion from the pad | 3.5 ns | 3.38 ns at the slow corner on its own extraction | `make check-layout` | met |
-| Hold buffers | 8% of cell area | 2.50% | `make check-layout` | met |
-| Serial clocks pad to pad | 12 ns | 7.95 ns (`adc_sclk`), 8.05 ns (`enc_sclk`) | `make check-layout` | met |
+| Clock skew across groups | 0.8 ns | 0.65 ns slow, 0.37 ns fast, each on its own extraction | `make check-layout` | met |
+| Clock insertion from the pad | 3.5 ns | 3.32 ns at the slow corner on its own extraction | `make check-layout` | met |
+| Hold buffers | 8% of cell area | 2.49% | `make check-layout` | met |
+| Serial clocks pad to pad | 12 ns | 7.96 ns (`adc_sclk`), 8.06 ns (`enc_sclk`) | `make check-layout` | met |
 | Clock slew | 150 ps at typical | within the limit at every clock pin | sign-off `clocks` | met |
 | Slew, load and fanout | Liberty and SDC | no pin over | sign-off `electrical` | met |
-| Static IR drop, workload (a) | 1.6% | VDD 0.80% (9.6 mV), VSS 0.65% (7.8 mV); power 87.54 mW | sign-off `ir`, `power` | met |
-| Static IR drop, workload (b) | 1.6% | VDD 0.33% (4.0 mV); power 51.33 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b`: `ir`, `power` | met |
+| Static IR drop, workload (a) | 1.6% | VDD 0.81% (9.66 mV), VSS 0.65% (7.81 mV); power 88.01 mW | sign-off `ir`, `power` | met |
+| Static IR drop, workload (b) | 1.6% | VDD 0.33% (4.01 mV), VSS 0.29% (3.45 mV); power 51.44 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b`: `ir`, `power` | met |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20; one survivor (below) | sign-off `mutants` | met |
 | Coverage | 90% lines and branches | 98.5% lines, 96.4% branches | sign-off `coverage`, also in CI | met |
 | Equivalence, RTL match, gate simulation | proved, passes | passed | sign-off `equiv`, `rtl`, `gatesim` | met |
@@ -89,7 +88,7 @@ OCV.
 | Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
 | DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
-| Record | within 2% of `runs/signoff.csv` | written by the sign-off run of c65599b, not yet compared by a later run | sign-off `record` | open |
+| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in both release runs against the record of c65599b; `runs/signoff.csv` still holds the figures of c65599b's layout | sign-off `record` | met |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
@@ -136,13 +135,12 @@ The whole hand-off is:
     make signoff
 
 It builds every stage to GDS, runs `signoff run signoff/lydney_mc.toml` in full for workload (a)
-and again with `-D workload=b` for the scan-shift workload, and the project's own checks with their
-bad-input self-tests and `make views`. It runs every step and exits non-zero unless all of them
-pass. Run side by side from the start, the two sign-off runs took more than the machine's 47 GB,
-and the kernel stopped one of them; so workload (b) starts an hour after (a), when (a) has only its
-DRC decks left, and the own checks run beside them (`scripts/signoff.sh`). The release run of 1.0
-took 2 hours 11 minutes on 15 cores with nothing to rebuild and the runs in turn (each sign-off
-run about an hour, 58 and 59 minutes of it in the DRC deck).
+and then with `-D workload=b` for the scan-shift workload, and beside them the project's own
+checks with their bad-input self-tests and `make views`. It runs every step and exits non-zero
+unless all of them pass. The sign-off runs go one after the other: side by side they took more
+than the machine's 47 GB. In the release run of 1.0.1, (b) started an hour after (a), and the
+machine reached 47.0 GB (4.3 GB of it a router of another build), since each run's sign-off
+process holds about 11.3 GB to its end (`runs/release_1_0_1.rst`).
 
 Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
 writes a database under `build/` and is remade only when the content of its inputs changes.
