@@ -37,6 +37,29 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
+# insbuf takes the module's connections in an order that differs from run to run, and the netlist
+# writer numbers its buffers in that order: 9 of 23 runs of one commit on one machine gave the same
+# cells and nets with the 1,961 buffers numbered otherwise, and placement then differed. Each
+# buffer takes the name of the net it drives, so the numbering follows the sorted net names
+# (7 of 7 runs alike).
+proc select_list {file args} {
+  tee -q -o $file select -list {*}$args
+  set f [open $file]
+  set items [split [string trim [read $f]] "\n"]
+  close $f
+  return $items
+}
+set insbuf_names {}
+foreach cell [select_list $build/synth/select.txt "$design/\$auto\$insbuf*"] {
+  set wires [select_list $build/synth/select.txt $cell %x:+\[X\] $cell %d]
+  if {[llength $wires] != 1} { error "insbuf buffer $cell drives [llength $wires] nets" }
+  lappend insbuf_names [list [string range $cell [string length $design/] end] \
+    "\$insbuf\$[string range [lindex $wires 0] [string length $design/] end]"]
+}
+yosys cd $design
+foreach pair $insbuf_names { yosys rename {*}$pair }
+yosys cd ..
+puts "insbuf: [llength $insbuf_names] buffers named after their nets"
 check -assert -mapped
 
 # OUTPUT
