@@ -1,10 +1,16 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit ca576a3. It is signed off: ``make signoff`` of that commit, in a fresh
+Release 1.0.1 is commit ca576a3. Its release run, ``make signoff`` of that commit in a fresh
 clone with an empty build folder, ended ``signoff: 0 steps failed``, with ``SIGNOFF PASS`` for
 workload (a) and for the workload (b) variant, and every own check passing on each corner's own
 extraction.
+
+A second fresh clone, of 67ddb81 (release 1.0.1 and its records), did not sign off: its build
+was another layout, and workload (a) failed ``record`` on the count of excepted endpoints (below,
+"A second fresh clone"). So release 1.0.1 does not sign off from every fresh clone. The miss is
+listed in ``signoff/pending`` until release 1.0.2, whose build is to give one layout per commit,
+closes it.
 
 Commit ca576a3 is c65599b, whose tree and ECO stages were reworked for clock margin
 (``clock_tree_margin.rst``), with the GDS written in a fixed order (90fc633, 098adab), the
@@ -198,6 +204,33 @@ after the net it drives gave one netlist in seven runs (commit 88f9ed4). It chan
 and its build did not finish in time for a sign-off run, so it was reverted on main; it is the
 first change for the next release.
 
+A second fresh clone
+--------------------
+
+A fresh clone of 67ddb81, with the lock folder beside it and an empty build folder, ran ``make
+signoff`` with the same tools (OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8, signoff 1.6d).
+The layout built to GDS and every own check passed with each corner on its own extraction:
+insertion 3.35 ns, skew 0.66 ns slow and 0.49 ns fast, hold buffers 2.43%, chains within 0.32%,
+serial clocks 7.96 and 8.07 ns, the netlist simulations with SCE high on every shift edge, and
+the views. Workload (a) ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8829 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       24 of 25 items passed, 0 s
+           fail excepted_endpoints: 42103, recorded as 42099 (within 0.02)
+   SIGNOFF FAIL lydney_mc-a (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of (a) passed, LVS and DRC among them, with setup +0.269 ns, hold +0.033 ns,
+power 86.45 mW, drop 0.79% and a cell area of 1,290,158 um2. The full run of workload (b) did
+not end in that session; ``--only power,ir`` on the same build passed with 50.97 mW and 0.33%
+drop. That clone's ECO stage added 372 clock trim buffers (570 in the release run, 515 in the
+working build of c65599b), so three builds of one set of inputs gave three layouts, with setup
+of +0.269, +0.370 and +0.324 ns. The count of excepted endpoints followed the layout: 42,115
+(fresh clone of release 1.0), 42,119 (release run of 1.0), 42,099 (release run of 1.0.1) and
+42,103 (this clone). The known cause is the order in which ``insbuf`` numbers its buffers.
+
 Memory
 ------
 
@@ -210,6 +243,8 @@ runs the two workloads one after the other, the own checks beside them.
 Open
 ----
 
+* A fresh clone of the release does not always build the release layout, and ``record`` then
+  fails on the excepted endpoints (42,103 against 42,099, listed in ``signoff/pending``).
 * Hold in capture at the fast corner is +0.031 ns (above).
 * The ECO stage trims 570 clock buffers; the tree stage balances on placement estimates.
 * The flow reads standard-cell Liberty 0.1.4 and sign-off 0.1.3; they are not aligned.

@@ -9,20 +9,24 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.0.1 (commit ca576a3) is signed off.** `make signoff` of ca576a3, in a fresh clone
-with an empty build folder, ended `signoff: 0 steps failed`: `SIGNOFF PASS` for workload (a) (30
-checks, DRC and LVS among them) and for the workload (b) variant, and every own check passing with
-each corner timed on its own extraction. The record of that run, with the tool versions, is
-`runs/release_1_0_1.rst`. Setup is +0.370 ns, hold +0.031 ns (capture, fast corner), port skew
-0.269 ns at worst, clock insertion 3.32 ns and skew 0.65 ns at the slow corner, power 88.01 mW in
-workload (a), 32.51 mW of it in the clock network, and 51.44 mW in (b).
+**Release 1.0.1 (commit ca576a3) does not sign off from every fresh clone.** Its release run,
+`make signoff` of ca576a3 in a fresh clone with an empty build folder, ended `signoff: 0 steps
+failed`: `SIGNOFF PASS` for workload (a) (30 checks, DRC and LVS among them) and for the workload
+(b) variant, and every own check passing with each corner timed on its own extraction. Setup was
++0.370 ns, hold +0.031 ns (capture, fast corner), port skew 0.269 ns at worst, clock insertion
+3.32 ns and skew 0.65 ns at the slow corner, power 88.01 mW in workload (a), 32.51 mW of it in the
+clock network, and 51.44 mW in (b). A second fresh clone, of 67ddb81 (release 1.0.1 and its
+records), built another layout: workload (a) failed `record` on the excepted endpoints, 42,103
+against the recorded 42,099, and passed every other check (setup +0.269 ns, hold +0.033 ns,
+86.45 mW); its workload (b) run did not end. The miss is listed in `signoff/pending`. Both runs
+are in `runs/release_1_0_1.rst`.
 
-**Open after the release.** The release run's layout is not the one that the working build of
-the same flow had made: synthesis numbered the 1,961 buffers of `insbuf` in another order (9 of
-23 runs on this machine did), and placement followed the numbering. Both layouts pass sign-off.
-A change to `flow/synth.tcl` that names each of those buffers after the net it drives gave one
-netlist in seven runs (commit 88f9ed4); it changes the layout, was not signed off, and is reverted
-on main, as the first change for the next release (`runs/release_1_0_1.rst`).
+**Open after the release.** The build does not repeat: synthesis numbered the 1,961 buffers of
+`insbuf` in another order in 9 of 23 runs on this machine, and placement followed the numbering.
+Three builds of one set of inputs gave three layouts (ECO trim buffers 372, 515 and 570; setup
++0.269, +0.324 and +0.370 ns), and the count of excepted endpoints moved with them. The change to
+`flow/synth.tcl` that names each of those buffers after the net it drives (first made in 88f9ed4)
+is back on main as the first change for release 1.0.2.
 
 **Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
 made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
