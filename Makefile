@@ -29,10 +29,11 @@ gds: $(BUILD)/final/$(DESIGN).gds
 
 # CONTENT STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
-# changes, so a stage is remade for new content and never for a new date alone.
+# changes, so a stage is remade for new content and never for a new date alone. Input names
+# are taken below the build folder, so a copy of a build in another folder keeps its stamps.
 define stamp
 @mkdir -p $(@D)
-@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+@{ echo $(patsubst $(BUILD)/%,%,$(filter-out FORCE,$^)); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
