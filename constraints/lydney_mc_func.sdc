@@ -28,28 +28,13 @@ set_input_delay -clock host_clk -min 0.0 [get_ports {host_data[*] host_valid}]
 set_output_delay -clock host_clk -max 10.0 [get_ports host_ready]
 set_output_delay -clock host_clk -min 0.0 [get_ports host_ready]
 
-# SCAN CHAIN HEADS
-# Chain k starts on the host_data[k] pad net, which can reach a head register anywhere in its
-# group through buffers.
-proc scan_heads {pins} {
-  set heads {}
-  foreach net [get_nets -quiet -of_objects $pins] {
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $pin lib_pin_name] eq "SCD"} {
-        lappend heads $cell
-      } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]] || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
-        lappend heads {*}[scan_heads [get_pins -of_objects $cell -filter "direction == output"]]
-      }
-    }
-  }
-  return $heads
-}
-set chain_heads [scan_heads [get_pins pad_host_data_*/p2c]]
-# The phase controller holds the scan enable low whenever test_mode is low, so the chain
-# heads never take the host data pins. Their scan input checks are disabled in function,
-# which also keeps these false paths out of the host to core crossing.
-if {[llength $chain_heads]} { set_disable_timing -from CLK -to SCD $chain_heads }
+# SCAN LINKS
+# The phase controller holds scan_en_int low whenever test_mode is low, so no scan flop selects
+# its scan input here. Their scan input checks are disabled on the scan flops themselves. A chain
+# link between a host_clk and a core_clk register would otherwise count as a crossing, and which
+# links cross follows the stitching order of each layout. Shift and capture time these links.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"]
+if {[llength $scan_flops]} { set_disable_timing -from CLK -to SCD $scan_flops }
 
 # The host byte FIFO is the only crossing. Its Gray pointers and held words are bounded to
 # one core period from the launching register.

@@ -107,8 +107,12 @@ The path exceptions follow.
   bist), because each receiver samples three core cycles after the edge that raised its serial
   clock. The assertions ``adc_sample_three_after_rise`` and ``enc_sample_three_after_rise`` in
   ``rtl/lmc_capture.sv`` hold the sample enable to that edge.
-* In func and bist the scan data arcs of the eight chain heads are disabled, because their scan
-  input is a ``host_data`` pad net that function never selects.
+* In func and bist the scan input checks (``CLK`` to ``SCD``) of every scan flop are disabled,
+  because ``scan_en_int`` is held low there and no scan flop selects its scan input. The chain
+  heads' scan inputs are ``host_data`` pad nets, and a chain link between a ``host_clk`` and a
+  ``core_clk`` register would otherwise count as a crossing. Which links cross follows the
+  stitching order, which follows the placement, so the crossing exceptions would cover another
+  set of endpoints in each layout. Shift and capture time every link.
 * In shift ``scan_en`` carries a multicycle of 4 for setup and 3 for hold to the ``scan_request``
   register, because the phase controller loads it from the pin only when ``round_phase`` is 3,
   once in every four-cycle round. The assertion ``scan_request_once_per_round`` in
