@@ -27,6 +27,8 @@ set_output_delay -clock core_clk -min 0.0 $capture_outputs
 # RESETS
 # rst_n drives the reset nets directly in test mode and host_rst_n resets the host link,
 # both asynchronously, so each is bounded to one core period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
+# The bound ends at the registers, so antenna diodes that routing puts on the reset nets join
+# no exception.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] -to [all_registers]
 # Asynchronous assertion has no hold relation to any clock.
-set_false_path -hold -from [get_ports {rst_n host_rst_n}]
+set_false_path -hold -from [get_ports {rst_n host_rst_n}] -to [all_registers]

@@ -67,6 +67,8 @@ set_output_delay -clock core_clk -min 0.0 $core_outputs
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers, so they are
 # bounded to one core period and have no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
+# The bound ends at the registers, so antenna diodes that routing puts on the reset nets join
+# no exception.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] -to [all_registers]
 # Asynchronous assertion has no hold relation to any clock.
-set_false_path -hold -from [get_ports {rst_n host_rst_n}]
+set_false_path -hold -from [get_ports {rst_n host_rst_n}] -to [all_registers]

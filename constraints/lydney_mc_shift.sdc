@@ -63,6 +63,8 @@ set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_pins {u_core.u_cl
 # ASYNCHRONOUS PINS
 # rst_n drives the reset nets directly in test mode and host_rst_n resets the host link,
 # both asynchronously, so each is bounded to one core period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
+# The bound ends at the registers, so antenna diodes that routing puts on the reset nets join
+# no exception.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] -to [all_registers]
 # Asynchronous assertion has no hold relation to any clock.
-set_false_path -hold -from [get_ports {rst_n host_rst_n}]
+set_false_path -hold -from [get_ports {rst_n host_rst_n}] -to [all_registers]

@@ -101,8 +101,11 @@ The path exceptions follow.
 
 * ``host_clk`` and ``core_clk`` are asynchronous (func, bist). Every path between them goes
   through the host FIFO or a synchronizer and is bounded at 10 ns, with no hold check.
-* ``rst_n`` and ``host_rst_n`` are bounded at 10 ns in every mode, with no hold check, because
-  both assert asynchronously.
+* ``rst_n`` and ``host_rst_n`` are bounded at 10 ns to every register in every mode, with no
+  hold check, because both assert asynchronously. The bound names the registers as its ends. A
+  bound from the ports alone also covered the antenna diodes that global routing puts on the
+  reset nets (four in one layout), so the exception covered more endpoints in some layouts than
+  in others.
 * The serial data inputs carry a multicycle of 3 for setup and 2 for hold to ``core_clk`` (func,
   bist), because each receiver samples three core cycles after the edge that raised its serial
   clock. The assertions ``adc_sample_three_after_rise`` and ``enc_sample_three_after_rise`` in
