@@ -175,6 +175,19 @@ views: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 views-selftest: views
 	VIEWS_SELFTEST=1 $(OPENROAD) -exit scripts/check_views.tcl 2>&1 | tee $(BUILD)/final/check_views_selftest.log
 
+# REPEAT
+# Two builds from empty folders side by side, then the SHA-256 of the final netlist, DEF and GDS
+# and of every stage's output compared ($(BUILD)/repeat/checksums.txt). Not run in CI: it takes
+# two full builds.
+.PHONY: repeat repeat-selftest
+repeat:
+	BUILD=$(BUILD) scripts/repeat_build.sh build
+
+# The compare must fail against a copy of the first build remade with the changed input of
+# tests/cases/repeat_changed_input.patch.
+repeat-selftest:
+	BUILD=$(BUILD) scripts/repeat_build.sh selftest
+
 # SIGN-OFF
 # The layout to GDS, the sign-off command on both workloads and the project's own checks.
 signoff:
