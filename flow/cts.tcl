@@ -271,9 +271,51 @@ estimate_parasitics -placement
 # clock_repeater_span. Wires between
 # tree buffers stay as built: repeating them all (393 buffers on 248 wires) put 1.2 ns more on
 # the latest register.
+# A repeater site inside a macro or its halo was legalized up to 300 um off the path, and a
+# register behind two such repeaters came 0.5 ns after the rest of its group once routed. Such a
+# wire takes the other corner of its path, vertical first, where that leaves fewer sites blocked.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+
+proc repeater_sites {x0 y0 dx dy count vertical_first} {
+  set length [expr {abs($dx) + abs($dy)}]
+  set sites {}
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set distance [expr {$length * $stage / ($count + 1)}]
+    set first [expr {$vertical_first ? abs($dy) : abs($dx)}]
+    set along [expr {min($distance, $first)}]
+    set across [expr {max(0.0, $distance - $first)}]
+    if {$vertical_first} {
+      lappend sites [list [expr {$x0 + ($dx < 0 ? -$across : $across)}] [expr {$y0 + ($dy < 0 ? -$along : $along)}]]
+    } else {
+      lappend sites [list [expr {$x0 + ($dx < 0 ? -$along : $along)}] [expr {$y0 + ($dy < 0 ? -$across : $across)}]]
+    }
+  }
+  return $sites
+}
+
+proc blocked_sites {sites} {
+  set blocked 0
+  foreach site $sites {
+    lassign $site x y
+    foreach keepout $::keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { incr blocked; break }
+    }
+  }
+  return $blocked
+}
+
 set repeater_master [[ord::get_db] findMaster $clock_repeater]
 set repeaters 0
 set long_wires 0
+set turned_wires 0
+set blocked_repeaters 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver NULL
@@ -295,16 +337,22 @@ foreach net [$block getNets] {
     set count [expr {max(1, int(ceil($wire_length / $clock_repeater_span)) - 1)}]
     $iterm disconnect
     set input $net
-    for {set stage 1} {$stage <= $count} {incr stage} {
-      # Along the path, horizontal first, as the router takes it on Metal4 and Metal5.
-      set distance [expr {$wire_length * $stage / ($count + 1)}]
-      if {$distance <= abs($dx)} {
-        set x [expr {[microns $driver_x] + ($dx < 0 ? -$distance : $distance)}]
-        set y [microns $driver_y]
-      } else {
-        set x [microns $load_x]
-        set y [expr {[microns $driver_y] + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
+
+    # Along the path, horizontal first, as the router takes it on Metal4 and Metal5.
+    set sites [repeater_sites [microns $driver_x] [microns $driver_y] $dx $dy $count 0]
+    set blocked [blocked_sites $sites]
+    if {$blocked} {
+      set turned [repeater_sites [microns $driver_x] [microns $driver_y] $dx $dy $count 1]
+      set turned_blocked [blocked_sites $turned]
+      if {$turned_blocked < $blocked} {
+        set sites $turned
+        set blocked $turned_blocked
+        incr turned_wires
       }
+    }
+    incr blocked_repeaters $blocked
+    foreach site $sites {
+      lassign $site x y
       set buffer [odb::dbInst_create $block $repeater_master clock_repeater_[incr repeaters]]
       set output [odb::dbNet_create $block clock_repeater_${repeaters}_net]
       $output setSigType CLOCK
@@ -318,6 +366,7 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $repeaters repeaters on $long_wires register clock wires longer than $clock_wire_limit um"
+puts "cts: $turned_wires of those wires turned vertical first, $blocked_repeaters repeaters still inside a macro or its halo"
 global_connect
 detailed_placement
 estimate_parasitics -placement
