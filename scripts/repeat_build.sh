@@ -66,8 +66,9 @@ compare() {
     if [ $failed -eq 0 ]; then echo "REPEAT PASS: netlist, DEF and GDS are byte-equal"
     else echo "REPEAT FAIL: the final netlist, DEF or GDS differ or are missing"
     fi
+    # The group runs in a subshell of the pipeline, so its status carries the verdict.
+    [ $failed -eq 0 ]
   } | tee "$out"
-  return $failed
 }
 
 case ${1:-build} in
