@@ -40,13 +40,19 @@ build)                             timing
 closure_run             737f73a    sign-off run           +0.381     0          +0.045     0         pass   1.31
 signoff_run_74fbab6     74fbab6    sign-off run           +0.344     0          +0.045     0         pass   1.31
 release_1_0             61373b4    sign-off run           +0.343     0          +0.045     0         pass   1.31
-release_1_0 (fresh     f90faad    sign-off run           +0.340     0          +0.046     0         pass   1.31
+release_1_0 (fresh      f90faad    sign-off run           +0.340     0          +0.046     0         pass   1.31
 clone)
 clock_tree_margin       c65599b    final, flow's corner   +0.053     0          +0.036     0         0 (1)  1.30
                                    timing
 signoff_run_c65599b     c65599b    sign-off run           +0.324     0          +0.035     0         pass   1.30
 release_1_0_1 (fresh    ca576a3    sign-off run           +0.370     0          +0.031     0         pass   1.30
 clone)
+release_1_0_1 (second   67ddb81    sign-off run (a)       +0.269     0          +0.033     0         pass   1.29
+fresh clone)                       record failed
+repeatable_build        b27d14e    final, flow's corner   +0.033     0          +0.036     0         n/a    1.36
+(two builds equal)
+repeatable_build        28bb8b0    sign-off run, no DRC   +0.358     0          +0.043     0         n/a    1.30
+(two builds equal)                 or LVS, recorded
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,
@@ -54,7 +60,7 @@ Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_l
 ``tree_and_route_9e58e3c.rst``, ``detailed_route_f853d1c.rst``, ``signoff_f853d1c.rst``,
 ``clock_balance.rst``, ``eco_reroute.rst``, ``full_run_02bbfc8.rst``, ``eco_incremental.rst``,
 ``placement_guide.rst``, ``clock_tree_closure.rst``, ``closure_run.rst``, ``signoff_run_74fbab6.rst``,
-``release_1_0.rst``, ``clock_tree_margin.rst``, ``signoff_run_c65599b.rst``, ``release_1_0_1.rst``. (1) The router's own check;
+``release_1_0.rst``, ``clock_tree_margin.rst``, ``signoff_run_c65599b.rst``, ``release_1_0_1.rst``, ``repeatable_build.rst``. (1) The router's own check;
 the kit's DRC deck has not run. (2) No GDS yet. (3) The kit's deck on the GDS of f853d1c and of
 run5 found only density misses (GatPoly global, 800 um windows on Metal1 to Metal5). (4) Density
 clean; fill squares off the 5 nm grid, fixed in 071562e (see the record).

@@ -9,6 +9,17 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
+**Release 1.0.2 is built and recorded, and is not signed off yet.** Its layout is that of
+28bb8b0, and the build now repeats. Two builds of 28bb8b0 at the pinned 6 threads, one of them a
+fresh clone from an empty build folder, gave byte-equal netlist, DEF and GDS and equal databases
+at every stage (GDS SHA-256 `3be6d139...`, `runs/repeatable_build.rst`). The exceptions now cover
+the same 41,789 endpoints in every layout. `runs/signoff.csv` is recorded from this layout:
+sign-off without DRC and LVS passed 23 checks for each workload, with setup +0.358 ns, hold
++0.043 ns, port skew 0.319 ns, 87.19 mW in workload (a) (31.69 mW in the clock network) and
+51.52 mW in (b), and every own check passed (insertion 3.38 ns, skew 0.66 ns slow and 0.52 ns
+fast). The release run, `make signoff` of the release commit in a fresh clone with DRC and LVS,
+has not been made. Until it ends `signoff: 0 steps failed`, 1.0.2 is not signed off.
+
 **Release 1.0.1 (commit ca576a3) does not sign off from every fresh clone.** Its release run,
 `make signoff` of ca576a3 in a fresh clone with an empty build folder, ended `signoff: 0 steps
 failed`: `SIGNOFF PASS` for workload (a) (30 checks, DRC and LVS among them) and for the workload
@@ -18,15 +29,16 @@ failed`: `SIGNOFF PASS` for workload (a) (30 checks, DRC and LVS among them) and
 clock network, and 51.44 mW in (b). A second fresh clone, of 67ddb81 (release 1.0.1 and its
 records), built another layout: workload (a) failed `record` on the excepted endpoints, 42,103
 against the recorded 42,099, and passed every other check (setup +0.269 ns, hold +0.033 ns,
-86.45 mW); its workload (b) run did not end. The miss is listed in `signoff/pending`. Both runs
-are in `runs/release_1_0_1.rst`.
+86.45 mW); its workload (b) run did not end. Both runs are in `runs/release_1_0_1.rst`. The
+record now holds the layout of 1.0.2, so the pending row of that miss was removed with it.
 
-**Open after the release.** The build does not repeat: synthesis numbered the 1,961 buffers of
-`insbuf` in another order in 9 of 23 runs on this machine, and placement followed the numbering.
-Three builds of one set of inputs gave three layouts (ECO trim buffers 372, 515 and 570; setup
-+0.269, +0.324 and +0.370 ns), and the count of excepted endpoints moved with them. The change to
-`flow/synth.tcl` that names each of those buffers after the net it drives (first made in 88f9ed4)
-is back on main as the first change for release 1.0.2.
+**Repeatable build.** Synthesis numbered the 1,961 buffers of `insbuf` in another order in 9 of
+23 runs, and placement followed the numbering, so three builds of the inputs of 1.0.1 gave three
+layouts. Each buffer is now named after the net that it drives. The reset bounds and the func
+scan links had let the count of excepted endpoints follow the layout (antenna diodes on the
+reset nets, chain links between the two clocks). Both are now written on the registers
+themselves. The tree stage also keeps clock repeaters out of the macro halos, which had put one
+register 0.5 ns late in the first repeatable layout (`runs/repeatable_build.rst`).
 
 **Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
 made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
@@ -60,7 +72,9 @@ planned bands are in `runs/placed_units.png`.
 ## Targets and results
 
 Figures are from the release run of 1.0.1 (`runs/release_1_0_1.rst`): sign-off figures from its
-two sign-off runs, own checks from its `make check-layout` and `make check-netlist`. Sign-off
+two sign-off runs, own checks from its `make check-layout` and `make check-netlist`. The figures of
+the 1.0.2 layout, without DRC and LVS, are in `runs/repeatable_build.rst`, and this table takes
+them from its release run. Sign-off
 timing is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one,
 and 5% OCV. Timing by mode and corner of the earlier build of c65599b is in
 `runs/timing_c65599b.rst`.
@@ -92,7 +106,7 @@ and 5% OCV. Timing by mode and corner of the earlier build of c65599b is in
 | Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
 | LVS | match | passed, 24 items | sign-off `lvs` | met |
 | DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
-| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in both release runs against the record of c65599b; `runs/signoff.csv` still holds the figures of c65599b's layout | sign-off `record` | met |
+| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in both release runs of 1.0.1 against the record of c65599b; `runs/signoff.csv` now holds the layout of 28bb8b0 (release 1.0.2), written by `--record` | sign-off `record` | met in 1.0.1 |
 | No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
 
 The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
@@ -145,6 +159,14 @@ unless all of them pass. The sign-off runs go one after the other: side by side 
 than the machine's 47 GB. In the release run of 1.0.1, (b) started an hour after (a), and the
 machine reached 47.0 GB (4.3 GB of it a router of another build), since each run's sign-off
 process holds about 11.3 GB to its end (`runs/release_1_0_1.rst`).
+
+`make repeat` builds the layout twice from empty folders under `build/repeat`, side by side at
+the 6 threads of `flow/config.tcl`, and compares the SHA-256 of the final netlist, DEF and GDS and
+of every stage's database (`build/repeat/checksums.txt`). It fails when a final file differs, and
+names the first stage whose output differs. `make repeat-selftest` remakes a copy of the first
+build with the changed input of `tests/cases/repeat_changed_input.patch` (the final stage without
+its widest filler), which the compare must reject. Neither runs in CI, since they take two full
+builds (`runs/repeatable_build.rst`).
 
 Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
 writes a database under `build/` and is remade only when the content of its inputs changes.
