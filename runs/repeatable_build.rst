@@ -170,7 +170,8 @@ ended ``SIGNOFF PARTIAL ... 23 passed``, with no check failed, and wrote ``runs/
 DRC, LVS, gate simulation, coverage, mutants and the RTL checks were left out of these runs.
 The own checks ran on the same build: ``make check-layout`` (0 failed), ``make check-netlist``
 (``NETSIM PASS all``, SCE high at 9,902 scan flops on every one of 14,912 shift edges) and ``make
-views`` (0 failed).
+views`` (0 failed), and their self-tests caught every bad input (``make check-layout-selftest``,
+``make check-netlist-selftest`` with 7 bad cases, ``make views-selftest``).
 
 ================================  ===========  ==================  ====================  ==============
 Figure                            Limit        release run, 1.0.1  fresh clone, 67ddb81  28bb8b0

@@ -146,7 +146,7 @@ The test command, which CI runs from a clean clone, is:
 It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mutants`, the unit
 testbenches, the shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It took 18 minutes 7 seconds on a clean clone of 098adab (6 passed, 0 failed) while sign-off runs shared the machine, and 11 minutes 16 seconds on 61373b4 alone.
+database. It took 18 minutes 7 seconds on a clean clone of 098adab (6 passed, 0 failed) while sign-off runs shared the machine, 11 minutes 16 seconds on 61373b4 alone, and 15 minutes on 8b6b417 (6 passed, 0 failed) beside the own checks' self-tests.
 
 The whole hand-off is:
 
