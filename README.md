@@ -12,8 +12,9 @@ flow.
 **Release 1.0.2 is built and recorded, and is not signed off yet.** Its layout is that of
 28bb8b0, and the build now repeats. Two builds of 28bb8b0 at the pinned 6 threads, one of them a
 fresh clone from an empty build folder, gave byte-equal netlist, DEF and GDS and equal databases
-at every stage (GDS SHA-256 `3be6d139...`, `runs/repeatable_build.rst`). The exceptions now cover
-the same 41,789 endpoints in every layout. `runs/signoff.csv` is recorded from this layout:
+at every stage (GDS SHA-256 `3be6d139...`, `runs/repeatable_build.rst`). The exceptions are now
+written on the registers and ports, and covered 41,789 endpoints from global routing to the
+final database. `runs/signoff.csv` is recorded from this layout:
 sign-off without DRC and LVS passed 23 checks for each workload, with setup +0.358 ns, hold
 +0.043 ns, port skew 0.319 ns, 87.19 mW in workload (a) (31.69 mW in the clock network) and
 51.52 mW in (b), and every own check passed (insertion 3.38 ns, skew 0.66 ns slow and 0.52 ns
@@ -37,8 +38,9 @@ record now holds the layout of 1.0.2, so the pending row of that miss was remove
 layouts. Each buffer is now named after the net that it drives. The reset bounds and the func
 scan links had let the count of excepted endpoints follow the layout (antenna diodes on the
 reset nets, chain links between the two clocks). Both are now written on the registers
-themselves. The tree stage also keeps clock repeaters out of the macro halos, which had put one
-register 0.5 ns late in the first repeatable layout (`runs/repeatable_build.rst`).
+themselves. The tree stage also routes a long register clock wire round the other corner where fewer
+of its repeaters then fall in a macro halo. Two displaced repeaters had put one register 0.5 ns
+late in the first repeatable layout (`runs/repeatable_build.rst`).
 
 **Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
 made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
