@@ -193,6 +193,13 @@ repeat-selftest:
 signoff:
 	BUILD=$(BUILD) scripts/signoff.sh
 
+# WORKLOAD (B) SHIFT PATTERN
+# The heaviest-ranked candidate at the longest scan chain (1,240 flops, doc/pinout.rst).
+.PHONY: shift-pattern
+shift-pattern:
+	python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1240 \
+	  --out tests/cases/shift_pattern.hex
+
 # CI
 # Everything a landing must pass: sign-off's function checks, the unit benches, the flow
 # through placement, the floorplan check and the early sign-off on the placed database.

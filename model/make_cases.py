@@ -256,14 +256,6 @@ def pack_compares(compares):
     return word
 
 
-# SCAN SHIFT
-def shift_pattern(rounds=2048):
-    """Random fill, one byte per shift round (bit k feeds chain k)."""
-    rng = random.Random(7)
-    hex_file("shift_pattern.hex", 8, [rng.randrange(256) for _ in range(rounds)],
-             ["scan-in byte per four-cycle shift round, host_data[k] feeds chain k"])
-
-
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     lanes = chip.package_lanes()
@@ -273,7 +265,6 @@ def main():
           f"{sum(value in (0, 2000) for value in flat)} at a limit")
     written, drain = edge(lanes)
     print(f"edge: {written} points, {drain} carriers to stop")
-    shift_pattern()
 
 
 if __name__ == "__main__":

@@ -29,9 +29,15 @@ signoff_run() {
   grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
 }
 
+# The committed workload (b) pattern must be the ranking's own output at the longest chain. The
+# same compare must tell a pattern ranked at another chain length from it.
 ranking_self_test() {
+  python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1240 \
+    --expect-first toggle_01 --out "$build/shift_pattern_1240.hex" || return 1
+  cmp tests/cases/shift_pattern.hex "$build/shift_pattern_1240.hex" || return 1
   python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1000 \
-    --expect-first toggle_01 || return 1
+    --out "$build/shift_pattern_1000.hex" > /dev/null || return 1
+  ! cmp -s tests/cases/shift_pattern.hex "$build/shift_pattern_1000.hex" || return 1
   ! python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates_bad.txt --length 1000 \
     > "$build/rank_bad_case.log" 2>&1
 }
