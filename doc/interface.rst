@@ -174,7 +174,11 @@ The status bits are sticky and are seen only through ``fault_n``.
 Bit  Name                Set by
 ===  ==================  ===========================================================================
 0    SETPOINT_OVERRUN    no setpoint set within SETPOINT_DEADLINE cycles of the setpoint tick
-1    COMPARE_MISSED      a servo-enabled peak at which some axis has no compare newer than its ADC frame
+1    COMPARE_MISSED      a peak edge at which the outputs are enabled (SERVO_EN set, no fault, no
+                         BIST) and some axis has no compare newer than the latest ADC frame, if that
+                         frame finished while they were enabled, or no frame finished since the
+                         previous peak and they were also enabled at it. The event is in the cycle
+                         that starts at the peak edge
 2    PACKET_CUT          a link reset that dropped a partial packet, a waiting point or unread bytes
 3    BAD_HEADER          a header byte other than 0x50 or 0x43
 4    SEQ_GAP             an accepted point whose SEQ is not the last SEQ plus one
@@ -253,8 +257,9 @@ The value 1,000 is the zero-voltage compare.
 The outputs are low unless SERVO_EN is set and there is no fault.
 While they are held low, the shadow and active compares are cleared, so after enabling the outputs stay low until new compares load at a peak.
 
-Compare updates are checked at every peak edge while the servo is enabled.
-``COMPARE_MISSED`` is set when an ADC frame finished since the previous peak and some axis has had no compare since it, or when no ADC frame finished since the previous peak and the servo was enabled at that peak.
+Compare updates are checked only at a peak edge at which the outputs are enabled.
+An ADC frame counts for the check only if the outputs are enabled in the cycle that starts at its edge C133, one cycle after ``adc_valid``, so outputs enabled later than that and before the peak raise nothing at that peak.
+The full condition for ``COMPARE_MISSED`` is given under Status and fault.
 
 BIST at the ports
 -----------------
@@ -399,6 +404,10 @@ compare offered in the cycle before a peak edge                                i
 compare offered in the cycle after ``adc_valid``                               it enters the shadow register but does not count as newer than that
                                                                                frame for ``COMPARE_MISSED``
 ADC or encoder frame start while a frame of the same port runs                 ignored
+outputs enabled from edge C132 or C133 of an ADC frame                         the frame counts for the compare check, but the lanes see SERVO_EN and
+                                                                               the fault one cycle later than the outputs and start no current run for
+                                                                               it, so ``COMPARE_MISSED`` is raised at the peak that the frame counts
+                                                                               for
 =============================================================================  =======================================================================
 
 BIST and test
