@@ -195,6 +195,8 @@ Each axis has one two-channel ADC on its own data line, and all six are read in 
 A frame runs before each carrier peak, twice per carrier.
 The reference edge C0 is the edge at which ``adc_cnv`` rises, ADC_LEAD cycles before the peak edge.
 ADC_LEAD of 0 or above 2,000 acts as 2,000.
+With an ADC_LEAD below 134 a frame counts for the peak after its own, so its compares load there and no ``COMPARE_MISSED`` is raised.
+From 134 up to one less than the tightest lead (215 at one lane, given in :doc:`specification` under ADC-to-PWM latency), the compares come too late and ``COMPARE_MISSED`` is raised.
 
 =========================  ================================================================
 Edge                       Event
@@ -242,6 +244,8 @@ PWM
 The carrier phase counts 0 to 3,999 on ``core_clk`` and wraps, so the carrier is 25 kHz.
 The triangle count is c = phase for phase below 2,000 and 4,000 - phase otherwise.
 The peak edges are the edges at which the phase becomes 0 or 2,000.
+The carrier phase is 0 in the first cycle after the core reset releases, and that cycle is no setpoint tick.
+The first tick and encoder frame come when the phase next becomes 0.
 
 * A lane's compare value for an axis enters the shadow register one edge after the lane offers it.
 * At each peak edge the 18 active compares load from the shadows.
@@ -256,6 +260,7 @@ The value 1,000 is the zero-voltage compare.
 
 The outputs are low unless SERVO_EN is set and there is no fault.
 While they are held low, the shadow and active compares are cleared, so after enabling the outputs stay low until new compares load at a peak.
+While SERVO_EN is low or a fault is active, the lanes start no position, velocity or current loop, and hold the velocity, d and q integrals and the q current reference at zero.
 
 Compare updates are checked only at a peak edge at which the outputs are enabled.
 An ADC frame counts for the check only if the outputs are enabled in the cycle that starts at its edge C133, one cycle after ``adc_valid``, so outputs enabled later than that and before the peak raise nothing at that peak.
@@ -404,6 +409,14 @@ compare offered in the cycle before a peak edge                                i
 compare offered in the cycle after ``adc_valid``                               it enters the shadow register but does not count as newer than that
                                                                                frame for ``COMPARE_MISSED``
 ADC or encoder frame start while a frame of the same port runs                 ignored
+current run that SERVO_EN low or a fault meets                                 the run goes on to its end, and its compares load if the outputs are
+                                                                               enabled again before they arrive. The integrals and the q current
+                                                                               reference that its products read are held at zero while the loop is off
+outer-loop run that SERVO_EN low or a fault meets                              the run goes on to its end, and the velocity integral and q current
+                                                                               reference that it writes stay at zero while the loop is off
+current run that starts during an angle update or an outer-loop run            the run reads each axis's angle and q current reference as they stand
+                                                                               when it computes that axis's products, so it can find some axes updated
+                                                                               and the others not
 outputs enabled from edge C132 or C133 of an ADC frame                         the frame counts for the compare check, but the lanes see SERVO_EN and
                                                                                the fault one cycle later than the outputs and start no current run for
                                                                                it, so ``COMPARE_MISSED`` is raised at the peak that the frame counts

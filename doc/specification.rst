@@ -277,7 +277,7 @@ Schedule
 
 The carrier period is 4,000 core cycles (25 kHz, 10 ns resolution).
 The carrier peaks are at phases 0 and 2,000, the ADCs are sampled ahead of both, and new compare values load into the active registers at the next peak.
-The setpoint tick is the cycle of phase 0.
+The setpoint tick is the cycle that starts at the edge at which the phase becomes 0.
 
 Setpoint deadline
 ~~~~~~~~~~~~~~~~~
