@@ -120,6 +120,7 @@ class Chip:
         self.events |= out.events
         if out.events:
             self.config.step(events=out.events)
+            self.update_enable()
 
     def write_config(self, address, data):
         self.config.step(write=(address, data))
