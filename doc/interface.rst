@@ -67,6 +67,7 @@ While ``host_ready`` is low the byte on ``host_data`` is not taken, and the host
 ``host_ready`` is high whenever the link is open and the 16-entry byte FIFO has room for one more byte after every byte already written, the byte in the pad register and a transfer at the coming edge.
 The host can therefore send a byte at every edge at which it sees ``host_ready`` high, and no byte offered with ``host_ready`` high is ever lost.
 The core empties the FIFO at up to one byte per ``core_clk`` cycle while the decoder accepts bytes.
+With the FIFO empty and the decoder waiting, the decoder takes a byte in the cycle that starts at the fifth ``core_clk`` edge after the ``host_clk`` edge that transferred it, or at the sixth where the two edges coincide.
 
 The link is closed (``host_ready`` low) while ``rst_n`` or ``host_rst_n`` is low or its release is in progress, and for the whole of BIST.
 
