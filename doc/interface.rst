@@ -213,7 +213,7 @@ C131                       last bit registered
 The 32 bits are I\ :sub:`U` then I\ :sub:`V`, each 16 bits, signed, most significant bit first.
 The ADC must present bit k at its pad at most 18 ns after the ``adc_sclk`` edge that it sees.
 
-The ADC-to-PWM latency is counted from C131 to the peak edge at which the last axis's compare loads, so it equals ADC_LEAD - 131.
+The ADC-to-PWM latency is counted from C131 to the peak edge at which the last axis's compare loads, so it equals ADC_LEAD - 131 from the tightest lead up, and ADC_LEAD + 1,869 below 134, where the compares load at the following peak.
 The specification's limit is 4 + 108 / ``LANES`` cycles, which corresponds to an ADC_LEAD of at most 243 at one lane, 189 at two and 171 at three.
 
 Encoder frame
