@@ -31,8 +31,8 @@ First review
    * - R2
      - A 0 shifted into the last stage of a reset synchronizer clears every register on its reset net during shift.
      - high
-     - In test mode the synchronizers are bypassed and ``rst_n`` drives the reset nets.
-     - ``make check-netlist`` (scan), in which the random pattern passes through the reset synchronizer stages and arrives bit for bit. In the run of 02bbfc8 (``build/scan/chain_order.txt``) these are chain 1 positions 585 to 588 (core reset and hold stages) and 788 to 789 (``bist_en``), and chain 7 positions 366 to 370 (host resets). Its bad case ``netlist_scan_reset_from_chain`` resets one register from a hold stage without the bypass and fails. ``tests/unit/clock_reset_tb.sv`` checks that in test mode the reset nets follow ``rst_n`` with no synchronizer
+     - In test mode the synchronizers are bypassed and ``rst_n`` drives the reset nets. ``test_mode`` also masks the ``host_rst_n`` pin ahead of the link reset synchronizer, so every scan register is reset by ``rst_n`` alone in test mode.
+     - ``make check-netlist`` (scan), in which the random pattern passes through the reset synchronizer stages and arrives bit for bit. In the run of 02bbfc8 (``build/scan/chain_order.txt``) these are chain 1 positions 585 to 588 (core reset and hold stages) and 788 to 789 (``bist_en``), and chain 7 positions 366 to 370 (host resets). Its bad case ``netlist_scan_reset_from_chain`` resets one register from a hold stage without the bypass and fails. ``tests/unit/clock_reset_tb.sv`` checks that in test mode the reset nets follow ``rst_n`` with no synchronizer. Not covered is ``host_rst_n`` held low in test mode, because the netlist scan run raises it together with ``rst_n``
    * - R3
      - ``host_rst_n`` clearing the write pointer from Gray 00111 to 00000 changes three bits at once. The core can compute 27 bytes and pop stale entries, and the decoder's half-built packet frames the next packet wrongly.
      - high

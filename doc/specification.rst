@@ -158,7 +158,8 @@ Reset              Minimum     Release after the rising edge of the pin
 The flush handshake also runs once after every ``rst_n``.
 ``host_ready`` rises no sooner than the ninth and no later than the 16th ``host_clk`` edge after the later of the two releases, and never sooner than four ``host_clk`` cycles after the read pointer jumps, which gives the synchronized read pointer time to settle.
 
-In test mode every synchronizer is bypassed and ``rst_n`` drives the reset nets directly, so scan data can never reset a register. ``host_rst_n`` has no effect in test mode.
+In test mode every synchronizer is bypassed and ``rst_n`` drives the reset nets directly, so scan data can never reset a register.
+``test_mode`` masks the ``host_rst_n`` pin ahead of ``u_link_reset``, whose two stages are scan registers, so ``host_rst_n`` has no effect in test mode.
 
 Modes
 -----

@@ -36,9 +36,10 @@ module lmc_host_link (
   logic link_release;
   logic link_rst_n;
 
+  // host_rst_n is masked in test mode, where both stages are scan registers.
   lmc_sync u_link_reset (
     .clk   (host_clk),
-    .rst_n (host_rst_n & host_rst_n_int),
+    .rst_n (host_rst_n_int & (host_rst_n | test_mode)),
     .d     (1'b1),
     .q     (link_release)
   );
