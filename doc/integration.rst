@@ -153,13 +153,14 @@ synchronizers.
 Reset           Minimum  Clocks running         Clears
 ==============  =======  =====================  ============================================================
 ``rst_n``       40 ns    ``clk``, ``host_clk``  the whole chip, with the outputs at once
-``host_rst_n``  40 ns    ``clk``, ``host_clk``  the host link alone, motion and servo continue
+``host_rst_n``  40 ns    none                   the host link alone, motion and servo continue
 ==============  =======  =====================  ============================================================
 
 The minimum lengths are derived in :doc:`specification`, and the release timing and the outcome
 of each reset at the ports are in :doc:`interface`. Hold ``rst_n`` low at power-up until both
-clocks run. For functional use ``test_mode``, ``scan_en`` and ``bist_en`` must be low. In test mode
-``rst_n`` drives every reset net directly and ``host_rst_n`` has no effect.
+clocks run. ``host_rst_n`` needs no clock while it is low, and the link reopens on ``host_clk``
+edges after its release. For functional use ``test_mode``, ``scan_en`` and ``bist_en`` must be
+low. In test mode ``rst_n`` drives every reset net directly and ``host_rst_n`` has no effect.
 
 Host link recovery
 ------------------

@@ -283,20 +283,20 @@ The outputs take their reset values at once, the ring is emptied, the configurat
 
 ``host_rst_n`` alone resets the host link.
 
-* ``host_ready`` falls at once. A byte taken at an earlier edge but still in the pad register is lost.
+* ``host_ready`` falls at once. A byte may still be taken at the first ``host_clk`` edge after the pin falls, and none is taken after it. Every byte taken is written into the FIFO.
 * The core drops every unread byte in the FIFO, the packet being assembled and a complete point waiting for ring space.
-* ``PACKET_CUT`` is set whenever something was dropped, except a lone header byte lost in the pad register while the decoder was idle and the FIFO empty.
+* ``PACKET_CUT`` is set whenever something was dropped.
 * A point or configuration write that the decoder has already completed is kept.
 * The ring, the planner, the configuration and the servo continue undisturbed.
 * ``host_ready`` rises once ``host_rst_n`` is high again and the core has acknowledged the flush, and never sooner than four ``host_clk`` cycles after the flush.
 
-Up to 16 FIFO bytes, the pad register, the decoder's input register and a waiting point can be lost, which may cover more than the last packet.
+Up to 16 FIFO bytes, the decoder's input register and a waiting point can be lost, which may cover more than the last packet.
 The host therefore resends from the last point packet that it sent completely, as :doc:`integration` describes.
 A completely sent point is 42 bytes, more than the link can hold, so every packet before it has been taken by the decoder.
 The resent point is then either a duplicate, dropped with no status, or the next SEQ, written with no ``SEQ_GAP``.
 
-Each reset must be held low for at least 40 ns with ``clk`` and ``host_clk`` running.
-``host_ready`` is low at the first eight ``host_clk`` edges after the later of the two releases, which the flush handshake needs (two edges each for the link reset release, the acknowledge, its withdrawal and the two output registers), and high by the 16th, except in BIST.
+Each reset must be held low for at least 40 ns. ``rst_n`` needs ``clk`` and ``host_clk`` running during its pulse, and ``host_rst_n`` needs no clock while it is low.
+``host_ready`` is low at the first eight ``host_clk`` edges after the later of the two releases, which the flush handshake needs (two edges each for the release of the two link reset synchronizers and for the withdrawal of the acknowledge, and one each for the request and ``link_open``), and high by the 16th, except in BIST.
 The host may drive ``host_valid`` from the first ``host_clk`` edge after a release, and the first byte is taken at the first edge at which ``host_ready`` is high.
 
 When requests meet

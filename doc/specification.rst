@@ -132,27 +132,32 @@ Its assertion clears every register of both domains at once, and the release rea
 
 ``host_rst_n`` alone resets the host link and never changes motion, configuration or the ring.
 
-* ``host_ready`` falls at once and the host-side receiver is cleared, which loses a byte held in the pad register. The write pointer and the FIFO storage are kept, so the core never sees a pointer jump.
-* The request is synchronized into ``core_clk``. The core side stops popping and waits two more cycles, because the last write pointer step can arrive one cycle after the request. It then sets the read pointer to the synchronized write pointer and drops the decoder's partial packet and a complete point that is waiting for ring space.
+* The pin clears the two stages of ``u_link_reset``, and through them ``host_ready``, at once. These are the only registers that it clears asynchronously.
+* ``accept_q`` is the one register that samples the asynchronous fall of ``host_ready``, and it has a whole ``host_clk`` cycle to settle before the write pointer and the FIFO entry gates load from it. The pad registers, the write pointer and the FIFO storage are cleared by ``rst_n`` alone, so a byte already taken is written, the pointer takes one whole step or none, and the core never sees a pointer jump.
+* The rest of the host side takes the link reset through a second synchronizer (``u_link_sync``), which asserts on a ``host_clk`` edge. It sees the link reset no sooner than ``accept_q`` sees ``host_ready`` low, so the request is raised at least one ``host_clk`` edge after the last write pointer step.
+* The request is synchronized into ``core_clk``. The last pointer step left a whole host cycle earlier through synchronizers of the same depth, so the synchronized write pointer is final when the request is seen. The core side stops popping, sets the read pointer to the synchronized write pointer and drops the decoder's partial packet and a complete point that is waiting for ring space.
   ``PACKET_CUT`` is set when anything was dropped.
 * Every core-side effect is synchronous to ``core_clk``, because an asynchronous clear near a core edge can corrupt core registers and the SRAM write that the decoder feeds.
-* An acknowledge is synchronized back into ``host_clk``. ``host_ready`` rises only when ``host_rst_n`` has been released and the acknowledge has been seen.
+* An acknowledge is synchronized back into ``host_clk``. ``host_ready`` rises only when both link reset synchronizers have been released and the acknowledge has been seen and withdrawn.
 
-Every register that either reset clears has an asynchronous reset, the synchronizer stages included, so no clock edge is needed while a reset is low.
-The FIFO pointers of both sides clear together on ``rst_n``, and the link handshake needs no pulse length because the reset value of its request register starts it.
+Every register that ``rst_n`` clears has an asynchronous reset, the synchronizer stages included, so no clock edge is needed while it is low.
+The FIFO pointers of both sides clear together, and the link handshake needs no pulse length because the reset value of its request register starts it.
 What does need length are the latches of the clock gates, which have no reset and take their reset-state enable only in a low phase of their clock.
 The enables reach their reset values within the 10 ns bound from the pin, and a window that holds a whole low phase at any clock phase is one period plus the low time, 15 ns for ``core_clk`` and 30 ns for ``host_clk``.
 
     minimum length = 10 ns + 30 ns = 40 ns
 
-The same 40 ns applies to ``host_rst_n``, whose FIFO entry gates run on ``host_clk``, and to ``rst_n``, which reaches gates on both clocks.
-Both clocks must run during the pulse.
+``rst_n`` reaches gates on both clocks, so both clocks must run during its pulse.
+
+``host_rst_n`` reaches no clock gate and needs no clock edge while it is low.
+``u_link_reset`` holds the link reset until the second ``host_clk`` edge after the pin rises, so ``u_link_sync`` sees it even when ``host_clk`` stands still for the whole pulse, and the flush follows once ``host_clk`` runs.
+We require the same 40 ns of it as of ``rst_n``, so one figure holds for both pins.
 
 =================  ==========  ================================================================================
 Reset              Minimum     Release after the rising edge of the pin
 =================  ==========  ================================================================================
 ``rst_n``          40 ns       core on the 4th ``core_clk`` edge (5th when the first edge misses recovery), host domain on the 2nd ``host_clk`` edge
-``host_rst_n``     40 ns       link reset on the 2nd ``host_clk`` edge, then the flush handshake
+``host_rst_n``     40 ns       ``u_link_reset`` on the 2nd ``host_clk`` edge, ``u_link_sync`` on the 4th, then the flush handshake
 =================  ==========  ================================================================================
 
 The flush handshake also runs once after every ``rst_n``.

@@ -31,10 +31,12 @@ module lmc_host_link (
   endfunction
 
   // HOST LINK RESET
-  // The host link reset clears only the receiver and the handshake. The write pointer and the
-  // FIFO storage keep their state so that the core never sees a pointer jump.
+  // The pad clears only u_link_reset and host_ready, so host_ready falls at once. Every other
+  // register of the link takes the link reset through u_link_sync, which asserts on a host_clk
+  // edge. The write pointer and the FIFO storage are kept, so the core never sees a pointer jump.
   logic link_release;
   logic link_rst_n;
+  logic link_active;
 
   // host_rst_n is masked in test mode, where both stages are scan registers.
   lmc_sync u_link_reset (
@@ -46,12 +48,22 @@ module lmc_host_link (
 
   assign link_rst_n = test_mode ? host_rst_n_int : link_release;
 
+  lmc_sync u_link_sync (
+    .clk   (host_clk),
+    .rst_n (host_rst_n_int),
+    .d     (link_release),
+    .q     (link_active)
+  );
+
   // PAD REGISTERS
+  // host_ready falls asynchronously at a link reset. accept_q alone samples it and has a whole
+  // host_clk cycle to settle, and the write pointer and the entry gates load from accept_q, so a
+  // link reset at any phase leaves them one whole step or none.
   logic       accept_q;
   logic [7:0] data_q;
 
-  always_ff @(posedge host_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge host_clk or negedge host_rst_n_int) begin
+    if (!host_rst_n_int) begin
       accept_q <= 1'b0;
       data_q <= 8'h00;
     end else begin
@@ -126,6 +138,8 @@ module lmc_host_link (
   assign committed = used + accept_q + host_ready;
 
   // HANDSHAKE, HOST SIDE
+  // flush_request rises at least one host_clk edge after the last write pointer step, because
+  // u_link_sync sees link_release low no sooner than accept_q sees host_ready low.
   logic flush_request;
   logic flush_ack;
   logic ack_host;
@@ -133,16 +147,18 @@ module lmc_host_link (
 
   lmc_sync u_ack_sync (
     .clk   (host_clk),
-    .rst_n (link_rst_n),
+    .rst_n (host_rst_n_int),
     .d     (flush_ack),
     .q     (ack_host)
   );
 
-  always_ff @(posedge host_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge host_clk or negedge host_rst_n_int) begin
+    if (!host_rst_n_int) begin
       flush_request <= 1'b1;
       link_open <= 1'b0;
-      host_ready <= 1'b0;
+    end else if (!link_active) begin
+      flush_request <= 1'b1;
+      link_open <= 1'b0;
     end else begin
       if (flush_request && ack_host) begin
         flush_request <= 1'b0;
@@ -150,7 +166,16 @@ module lmc_host_link (
       if (!flush_request && !ack_host) begin
         link_open <= 1'b1;
       end
-      host_ready <= link_open && committed < 6'(DEPTH);
+    end
+  end
+
+  // When host_clk stands still during the link reset, link_active falls only at the edge that
+  // releases host_ready, one edge before link_open clears, so it gates host_ready directly.
+  always_ff @(posedge host_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      host_ready <= 1'b0;
+    end else begin
+      host_ready <= link_active && link_open && committed < 6'(DEPTH);
     end
   end
 
@@ -177,7 +202,6 @@ module lmc_host_link (
   // READ SIDE
   typedef enum logic [1:0] {
     LINK_RUN,
-    LINK_WAIT,
     LINK_FLUSH,
     LINK_ACK
   } link_state_t;
@@ -222,11 +246,8 @@ module lmc_host_link (
             out_valid <= 1'b0;
           end
           if (request_core && !bist_mode) begin
-            link_state <= LINK_WAIT;
+            link_state <= LINK_FLUSH;
           end
-        end
-        LINK_WAIT: begin
-          link_state <= LINK_FLUSH;
         end
         LINK_FLUSH: begin
           read_gray <= write_gray_core;
