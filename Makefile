@@ -152,6 +152,13 @@ check-layout: $(BUILD)/final/$(DESIGN).odb
 check-layout-selftest: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	scripts/check_layout_selftest.sh
 
+# RESET DOMAINS
+# Registers cleared by host_rst_n feed only registers that it clears, and in test mode every
+# reset comes from rst_n alone. The bad cases in tests/cases/reset_domains_* must fail.
+.PHONY: check-reset-domains
+check-reset-domains:
+	BUILD=$(BUILD) scripts/check_reset_domains.sh
+
 # NETLIST SIMULATIONS
 # Scan shift through every chain, one capture compared with the RTL, BIST and a four-state reset
 # on the final netlist, in Icarus 13 and Verilator.

@@ -42,6 +42,7 @@ mkdir -p "$build/signoff"
 step "sign-off: lock, design, bench, coverage, mutants" signoff_run "$build/signoff/ci_function" -j 8 \
   --only lock,design,bench,coverage,mutants
 step "unit testbenches" scripts/unit_tests.sh
+step "reset domains of host_rst_n" scripts/check_reset_domains.sh
 step "shift pattern ranking" ranking_self_test
 
 # FLOW THROUGH PLACEMENT

@@ -146,7 +146,8 @@ The test command, which CI runs from a clean clone, is:
     make ci
 
 It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mutants`, the unit
-testbenches, the shift-pattern ranking self-test, the flow through placement (`make place`),
+testbenches, the reset-domain check of `host_rst_n` (`make check-reset-domains`), the
+shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
 database. It took 18 minutes 7 seconds on a clean clone of 098adab (6 passed, 0 failed) while sign-off runs shared the machine, 11 minutes 16 seconds on 61373b4 alone, and 15 minutes on 8b6b417 (6 passed, 0 failed) beside the own checks' self-tests.
 
@@ -202,6 +203,7 @@ The sign-off command reads the platform's copy, revision 0.1.3.
 | BIST on the final netlist (R4) | `make check-netlist` | `tests/cases/netlist_bist_stuck_data_bit.edit` |
 | Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
 | Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3) | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
+| Reset domains of `host_rst_n` in the RTL, read as synthesis reads it: with `test_mode` low, every register that the pad clears asynchronously feeds, on its own clock, only registers that the pad also clears or the stages of an `lmc_sync`, and with `test_mode` high every asynchronous reset comes from `rst_n` alone | `make check-reset-domains` | `tests/cases/reset_domains_*.sv` |
 | Hand-off views against the final database | `make views` | `tests/cases/views_broken.tcl` |
 | Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad, each corner on its own extraction | `make check-layout` | the placed database; the typical SPEF for the slow corner and the slow SPEF for the fast one; `tests/cases/layout_break_chain.tcl` |
 | Pad order against `doc/pinout.rst` | `make check-floorplan` | `tests/cases/pinout_swapped_pads.rst` |
