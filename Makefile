@@ -161,7 +161,8 @@ check-reset-domains:
 
 # NETLIST SIMULATIONS
 # Scan shift through every chain, one capture compared with the RTL, BIST and a four-state reset
-# on the final netlist, in Icarus 13 and Verilator.
+# on the final netlist, in Icarus 13 and Verilator. Shift and capture run again with host_rst_n
+# held low.
 .PHONY: check-netlist check-netlist-selftest
 check-netlist: $(BUILD)/final/$(DESIGN).odb
 	scripts/netlist_checks.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/netsim all

@@ -2,7 +2,7 @@
 set -uo pipefail
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: $0 NETLIST WORKDIR [scan|bist|reset|capture|all|selftest]"
+  echo "usage: $0 NETLIST WORKDIR [scan|scan_host_reset|bist|reset|capture|capture_host_reset|all|selftest]"
   exit 2
 fi
 netlist=$1
@@ -18,7 +18,7 @@ fail() {
 }
 
 case $mode in
-  scan|bist|reset|capture|all|selftest) ;;
+  scan|scan_host_reset|bist|reset|capture|capture_host_reset|all|selftest) ;;
   *) fail "no check named $mode" ;;
 esac
 
@@ -128,9 +128,9 @@ rtl_reference() {
 }
 
 # ONE CHECK
-# run_check CHECK FOLDER [EDIT] prepares the netlist, builds the bench and runs it.
+# run_check CHECK FOLDER [EDIT [PLUSARG]] prepares the netlist, builds the bench and runs it.
 run_check() {
-  local check=$1 folder=$2 edit=${3:-}
+  local check=$1 folder=$2 edit=${3:-} extra=${4:-}
   local start=$SECONDS
   mkdir -p "$folder"
 
@@ -146,6 +146,7 @@ run_check() {
   grep -E '^(chains|scan enables|edit):' "$folder/prepare.log"
 
   local plusargs=(+seed=1)
+  [ -n "$extra" ] && plusargs+=("$extra")
   if [ "$check" = scan ] || [ "$check" = capture ]; then
     read -r -a lengths <<< "$(sed -n 's/^lengths: //p' "$folder/prepare.log")"
     if [ ${#lengths[@]} -ne 8 ]; then
@@ -194,19 +195,21 @@ run_check() {
 }
 
 # SELF-TEST
-# Every bad case must fail, in the simulation, with the message its expect line names.
+# Every bad case must fail, in the simulation, with the message its expect line names. A plusarg
+# line gives the bench one more plusarg.
 selftest() {
   local cases=("$root"/tests/cases/netlist_*.edit)
   [ -f "${cases[0]}" ] || fail "no bad cases in tests/cases"
   local missed=0
   for edit in "${cases[@]}"; do
-    local name check expect log
+    local name check expect plusarg log
     name=$(basename "$edit" .edit)
     check=$(echo "$name" | cut -d_ -f2)
     expect=$(sed -n 's/^# expect: //p' "$edit")
+    plusarg=$(sed -n 's/^# plusarg: //p' "$edit")
     log=$work/selftest/$name/$check.log
-    echo "=== bad case $name ($check)"
-    if run_check "$check" "$work/selftest/$name" "$edit"; then
+    echo "=== bad case $name ($check${plusarg:+ $plusarg})"
+    if run_check "$check" "$work/selftest/$name" "$edit" "$plusarg"; then
       echo "selftest: $name PASSED, so the check missed it"
       missed=$((missed + 1))
     elif [ -z "$expect" ] || ! grep -qF -- "$expect" "$log" 2>/dev/null; then
@@ -220,16 +223,23 @@ selftest() {
   echo "NETSIM PASS selftest: ${#cases[@]} bad cases caught"
 }
 
+# Scan and capture run a second time with host_rst_n held low, which test mode must ignore.
 case $mode in
   scan|bist|reset|capture)
     run_check "$mode" "$work/$mode" || exit 1
+    ;;
+  scan_host_reset|capture_host_reset)
+    run_check "${mode%_host_reset}" "$work/$mode" "" +host_rst_n=0 || exit 1
     ;;
   all)
     failed=0
     for check in scan bist reset capture; do
       run_check "$check" "$work/$check" || failed=$((failed + 1))
     done
-    [ $failed -eq 0 ] || fail "$failed of 4 netlist checks"
+    for check in scan capture; do
+      run_check "$check" "$work/${check}_host_reset" "" +host_rst_n=0 || failed=$((failed + 1))
+    done
+    [ $failed -eq 0 ] || fail "$failed of 6 netlist checks"
     echo "NETSIM PASS all"
     ;;
   selftest)

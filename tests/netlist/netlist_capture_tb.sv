@@ -55,7 +55,9 @@ module netlist_capture_tb;
   endfunction
 
   // LOAD, CAPTURE, UNLOAD
+  // With +host_rst_n=0 the host link reset stays asserted, which test mode must ignore.
   int edge_count = 0;
+  int host_reset_level = 1;
 
   initial begin
     string load_file;
@@ -75,7 +77,8 @@ module netlist_capture_tb;
     scan_en = 1'b0;
     bist_en = 1'b0;
     host_clk = 1'b0;
-    host_rst_n = 1'b1;
+    void'($value$plusargs("host_rst_n=%d", host_reset_level));
+    host_rst_n = 1'(host_reset_level);
     host_valid = 1'b0;
     host_data = '0;
     adc_sdo = '0;
@@ -189,7 +192,8 @@ module netlist_capture_tb;
         $fdisplay(file, "%0d %0d %b", chain, position, captured[chain][position]);
     end
     $fclose(file);
-    $display("capture: %0d load shifts per group, capture at edge %0d, %0d core edges", shifts, capture_edge, edge_count);
+    $display("capture: %0d load shifts per group, capture at edge %0d, %0d core edges, host_rst_n %0d", shifts,
+             capture_edge, edge_count, host_rst_n);
     if (failures == 0)
       $display("capture: shifted out to %s", result_file);
     else

@@ -83,8 +83,10 @@ module netlist_scan_tb;
   endtask
 
   // SHIFT
+  // With +host_rst_n=0 the host link reset stays asserted, which test mode must ignore.
   int edge_count = 0;
   int seed = 1;
+  int host_reset_level = 1;
 
   initial begin
     int longest;
@@ -121,6 +123,7 @@ module netlist_scan_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("host_rst_n=%d", host_reset_level));
 
     // The flush fills every chain, and the random part fills it twice more.
     flush_bits = longest + 8;
@@ -145,7 +148,7 @@ module netlist_scan_tb;
     repeat (6) @(posedge clk);
     #1.0;
     rst_n = 1'b1;
-    host_rst_n = 1'b1;
+    host_rst_n = 1'(host_reset_level);
 
     while (1) begin
       @(posedge clk);
@@ -222,7 +225,7 @@ module netlist_scan_tb;
       if (random_compared[chain] < lengths[chain])
         fail($sformatf("chain %0d compared only %0d random bits", chain, random_compared[chain]));
     end
-    $display("scan: %0d shifts per group, %0d core edges", total_bits, edge_count);
+    $display("scan: %0d shifts per group, %0d core edges, host_rst_n %0d", total_bits, edge_count, host_rst_n);
 
     // A probe list that misses flops, or a flop that was not sampled on each of its group's
     // shift edges, fails here, so the SCE result can never rest on fewer samples.

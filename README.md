@@ -199,10 +199,10 @@ The sign-off command reads the platform's copy, revision 0.1.3.
 
 | Check | Command | Bad inputs |
 |---|---|---|
-| Scan shift through all 8 chains on the final netlist, flush and random data, all four groups, and SCE high at every scan flop on every shift edge, the proof of the two shift-mode false paths (R1, R2) | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
+| Scan shift through all 8 chains on the final netlist, flush and random data, all four groups, and SCE high at every scan flop on every shift edge, the proof of the two shift-mode false paths (R1, R2), run once with `host_rst_n` raised with `rst_n` and once with it held low | `make check-netlist` | `tests/cases/netlist_scan_*.edit` |
 | BIST on the final netlist (R4) | `make check-netlist` | `tests/cases/netlist_bist_stuck_data_bit.edit` |
 | Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
-| Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3) | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
+| Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3), run once with `host_rst_n` high and once with it held low on the netlist | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
 | Reset domains of `host_rst_n` in the RTL, read as synthesis reads it: with `test_mode` low, every register that the pad clears asynchronously feeds, on its own clock, only registers that the pad also clears or the stages of an `lmc_sync`, and with `test_mode` high every asynchronous reset comes from `rst_n` alone | `make check-reset-domains` | `tests/cases/reset_domains_*.sv` |
 | Hand-off views against the final database | `make views` | `tests/cases/views_broken.tcl` |
 | Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad, each corner on its own extraction | `make check-layout` | the placed database; the typical SPEF for the slow corner and the slow SPEF for the fast one; `tests/cases/layout_break_chain.tcl` |
