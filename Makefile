@@ -153,8 +153,9 @@ check-layout-selftest: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	scripts/check_layout_selftest.sh
 
 # RESET DOMAINS
-# Registers cleared by host_rst_n feed only registers that it clears, and in test mode every
-# reset comes from rst_n alone. The bad cases in tests/cases/reset_domains_* must fail.
+# Registers cleared by host_rst_n feed only registers that it clears, synchronizers or one flop
+# bit, and in test mode every reset comes from rst_n alone. The bad cases in
+# tests/cases/reset_domains_bad_* must fail and the good one must pass.
 .PHONY: check-reset-domains
 check-reset-domains:
 	BUILD=$(BUILD) scripts/check_reset_domains.sh

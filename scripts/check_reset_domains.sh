@@ -32,14 +32,24 @@ status=$?
 cat "$build/design.log"
 [ $status -eq 0 ] && grep -q '^RESET PASS' "$build/design.log" || failed=$((failed + 1))
 
-# BAD CASES
-# Each case must fail with exactly the violations that its expect lines list. The cases may use
-# the synchronizer wrapper, whose stages are the one accepted receiver.
-for case in tests/cases/reset_domains_*.sv; do
+# CASES
+# A bad case must fail with exactly the violations that its expect lines list, and a good case
+# must pass. The cases may use the synchronizer wrapper.
+for case in tests/cases/reset_domains_bad_*.sv tests/cases/reset_domains_good_*.sv; do
   name=$(basename "$case" .sv)
-  echo "=== bad case $name"
+  echo "=== case $name"
   run_check "$name" "$name" rtl/lmc_sync.sv "$case"
   status=$?
+  if [[ $name == reset_domains_good_* ]]; then
+    grep -E '^(RESET|function|test mode)' "$build/$name.log"
+    if [ $status -eq 0 ] && grep -q '^RESET PASS' "$build/$name.log"; then
+      echo "selftest: $name passed"
+    else
+      echo "selftest: $name failed, but it must pass"
+      failed=$((failed + 1))
+    fi
+    continue
+  fi
   sed -n 's|^// expect: ||p' "$case" | sort > "$build/$name.expected"
   grep '^RESET FAIL ' "$build/$name.log" | grep -v ' violations$' | sort > "$build/$name.found"
   if [ $status -eq 0 ]; then
@@ -54,7 +64,7 @@ for case in tests/cases/reset_domains_*.sv; do
 done
 
 if [ $failed -ne 0 ]; then
-  echo "RESET DOMAINS FAIL: $failed of the design and its bad cases"
+  echo "RESET DOMAINS FAIL: $failed of the design and its cases"
   exit 1
 fi
 echo "RESET DOMAINS PASS"

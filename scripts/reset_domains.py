@@ -380,18 +380,18 @@ def split_label(label):
 
 def function_mode(netlist, host_reset, test_mode, synchronizer):
     """Every register cleared asynchronously by the host reset pad must feed, on its own clock,
-    only registers that the same pad clears or the stages of a synchronizer."""
+    only registers that the same pad clears, the stages of a synchronizer, or one flop bit."""
     held = {bit: 0 for bit in netlist.port(test_mode)}
     mode = Mode(netlist, held)
     flops = [name for name, cell in netlist.cells.items() if cell["role"] == "flop"]
     sources = [name for name in flops if host_reset in mode.reset_origins(name)]
     print(f"function mode: {len(flops)} flops, {len(sources)} cleared asynchronously from {host_reset}")
 
-    violations = collections.defaultdict(lambda: collections.defaultdict(set))
-    details = {}
-    synchronized = set()
+    crossings = []
+    accepted = []
     for source in sorted(sources):
         source_clock = mode.clock_root(netlist.pin(source, "C"))
+        source_label = netlist.flop_label(source)
         for target, pin in mode.fanout_targets(netlist.pin(source, "Q")):
             cell = netlist.cells[target]
             if source_clock not in mode.target_clocks(target):
@@ -402,7 +402,7 @@ def function_mode(netlist, host_reset, test_mode, synchronizer):
                     continue
                 label = netlist.flop_label(target)
                 if cell["file"] == f"{synchronizer}.sv":
-                    synchronized.add((netlist.flop_label(source), label))
+                    accepted.append(f"{source_label} -> {label} is a {synchronizer} stage")
                     continue
                 reason = "reset from " + (", ".join(sorted(target_origins)) or "nothing")
             elif cell["role"] == "clock_gate":
@@ -411,23 +411,39 @@ def function_mode(netlist, host_reset, test_mode, synchronizer):
             else:
                 label = f"{target}.{pin}"
                 reason = "macro input, no reset"
-            source_name, source_index = split_label(netlist.flop_label(source))
-            target_name, target_index = split_label(label)
-            entry = violations[source_name][target_name]
-            entry.add(("source", source_index))
-            entry.add(("target", target_index))
-            details[(source_name, target_name)] = (source_clock, reason)
+            crossings.append((source_clock, source_label, target, label, cell["role"], reason))
+
+    # A single flop bit that takes the clear resolves to the value of a slightly earlier or later
+    # reset, which a zero-delay simulation also reaches. Two or more can disagree.
+    receivers = collections.defaultdict(set)
+    for clock, _, target, _, role, _ in crossings:
+        receivers[clock].add((target, role))
+    violations = collections.defaultdict(lambda: collections.defaultdict(set))
+    details = {}
+    for clock, source_label, target, label, role, reason in crossings:
+        if len(receivers[clock]) == 1 and role == "flop":
+            accepted.append(f"{source_label} -> {label} is the one register on {clock} that takes the clear")
+            continue
+        source_name, source_index = split_label(source_label)
+        target_name, target_index = split_label(label)
+        entry = violations[source_name][target_name]
+        entry.add(("source", source_index))
+        entry.add(("target", target_index))
+        details[(source_name, target_name)] = (clock, reason, len(receivers[clock]))
 
     for source_name in sorted(violations, key=natural):
         for target_name in sorted(violations[source_name], key=natural):
             entry = violations[source_name][target_name]
             source_bits = ranges(index for side, index in entry if side == "source" and index is not None)
             target_bits = ranges(index for side, index in entry if side == "target" and index is not None)
-            clock, reason = details[(source_name, target_name)]
+            clock, reason, count = details[(source_name, target_name)]
             print(f"RESET FAIL function: {source_name}{source_bits} -> {target_name}{target_bits} "
                   f"on {clock}, {reason}")
-    for source_label, target_label in sorted(synchronized):
-        print(f"function: {source_label} -> {target_label} is a {synchronizer} stage, accepted")
+    for line in sorted(set(accepted), key=natural):
+        print(f"function: {line}, accepted")
+    for clock in sorted(receivers):
+        print(f"function: {len(receivers[clock])} register bits or clock gates on {clock} take a clear "
+              f"from {host_reset} without being cleared by it")
     count = sum(len(targets) for targets in violations.values())
     return count, len(sources)
 

@@ -1,6 +1,6 @@
 // Register with a misspelt reset, which Yosys cannot elaborate.
-// expect: RESET FAIL cannot check: Yosys could not read reset_domains_unparsed
-module reset_domains_unparsed (
+// expect: RESET FAIL cannot check: Yosys could not read reset_domains_bad_unparsed
+module reset_domains_bad_unparsed (
   input  logic rst_n,
   input  logic test_mode,
   input  logic host_rst_n,

@@ -4,7 +4,7 @@
 // expect: RESET FAIL function: data_q[0..3] -> entry[0..3] on host_clk, reset from rst_n
 // expect: RESET FAIL test mode: link_stage1 reset depends on host_rst_n
 // expect: RESET FAIL test mode: link_stage2 reset depends on host_rst_n
-module reset_domains_bad (
+module reset_domains_bad_link (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,

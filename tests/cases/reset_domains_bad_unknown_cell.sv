@@ -1,6 +1,6 @@
 // Kit latch that the reset domain check has no model for.
 // expect: RESET FAIL cannot check: cells of unknown function: sg13g2_dlhq_1 (1)
-module reset_domains_unknown_cell (
+module reset_domains_bad_unknown_cell (
   input  logic rst_n,
   input  logic test_mode,
   input  logic host_rst_n,

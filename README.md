@@ -203,7 +203,7 @@ The sign-off command reads the platform's copy, revision 0.1.3.
 | BIST on the final netlist (R4) | `make check-netlist` | `tests/cases/netlist_bist_stuck_data_bit.edit` |
 | Four-state Icarus run: no output pad unknown after reset | `make check-netlist` | `tests/cases/netlist_reset_unknown_pwm.edit` |
 | Shift, one common capture edge, shift out on the final netlist, compared bit by bit with the RTL loaded with the same pattern (S3), run once with `host_rst_n` high and once with it held low on the netlist | `make check-netlist` | `tests/cases/netlist_capture_reset_stage_tied.edit` |
-| Reset domains of `host_rst_n` in the RTL, read as synthesis reads it: with `test_mode` low, every register that the pad clears asynchronously feeds, on its own clock, only registers that the pad also clears or the stages of an `lmc_sync`, and with `test_mode` high every asynchronous reset comes from `rst_n` alone | `make check-reset-domains` | `tests/cases/reset_domains_*.sv` |
+| Reset domains of `host_rst_n` in the RTL, read as synthesis reads it: with `test_mode` low, every register that the pad clears asynchronously feeds, on its own clock, only registers that the pad also clears, the stages of an `lmc_sync`, or a single flop bit, and with `test_mode` high every asynchronous reset comes from `rst_n` alone | `make check-reset-domains` | `tests/cases/reset_domains_bad_*.sv` (and `reset_domains_good_link.sv`, which must pass) |
 | Hand-off views against the final database | `make views` | `tests/cases/views_broken.tcl` |
 | Skew, insertion, hold-buffer area, utilization, chain balance, serial clocks pad to pad, each corner on its own extraction | `make check-layout` | the placed database; the typical SPEF for the slow corner and the slow SPEF for the fast one; `tests/cases/layout_break_chain.tcl` |
 | Pad order against `doc/pinout.rst` | `make check-floorplan` | `tests/cases/pinout_swapped_pads.rst` |
