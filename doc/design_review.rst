@@ -32,12 +32,12 @@ First review
      - A 0 shifted into the last stage of a reset synchronizer clears every register on its reset net during shift.
      - high
      - In test mode the synchronizers are bypassed and ``rst_n`` drives the reset nets. ``test_mode`` also masks the ``host_rst_n`` pin ahead of the link reset synchronizer, so every scan register is reset by ``rst_n`` alone in test mode.
-     - ``make check-netlist`` (scan), in which the random pattern passes through the reset synchronizer stages and arrives bit for bit. In the run of 02bbfc8 (``build/scan/chain_order.txt``) these are chain 1 positions 585 to 588 (core reset and hold stages) and 788 to 789 (``bist_en``), and chain 7 positions 366 to 370 (host resets). Its bad case ``netlist_scan_reset_from_chain`` resets one register from a hold stage without the bypass and fails. ``tests/unit/clock_reset_tb.sv`` checks that in test mode the reset nets follow ``rst_n`` with no synchronizer. Not covered is ``host_rst_n`` held low in test mode, because the netlist scan run raises it together with ``rst_n``
+     - ``make check-netlist`` (scan), in which the random pattern passes through the reset synchronizer stages and arrives bit for bit. In the run of 02bbfc8 (``build/scan/chain_order.txt``) these are chain 1 positions 585 to 588 (core reset and hold stages) and 788 to 789 (``bist_en``), and chain 7 positions 366 to 370 (host resets). Its bad case ``netlist_scan_reset_from_chain`` resets one register from a hold stage without the bypass and fails. ``tests/unit/clock_reset_tb.sv`` checks that in test mode the reset nets follow ``rst_n`` with no synchronizer. ``make check-netlist`` runs scan and capture again with ``host_rst_n`` held low, and chain 7 must still shift and capture bit for bit. Its bad case ``netlist_scan_host_reset_stage`` resets a host reset stage from the pad and fails only in that run. ``make check-reset-domains`` checks in the RTL that with ``test_mode`` high every asynchronous reset depends on ``rst_n`` alone
    * - R3
      - ``host_rst_n`` clearing the write pointer from Gray 00111 to 00000 changes three bits at once. The core can compute 27 bytes and pop stale entries, and the decoder's half-built packet frames the next packet wrongly. A link reset that clears the pad registers in the setup window of a pointer step does the same, because each pointer flop and entry gate then decides the step by itself.
      - high
      - ``host_rst_n`` clears only the link reset stages and ``host_ready``. The write pointer, the FIFO entry gates and the storage load from ``accept_q`` and ``data_q``, which only ``rst_n`` clears, so a link reset at any phase leaves the pointer one whole step or none. The flush request follows through a second synchronizer at least one ``host_clk`` edge after the last pointer step, and the core flushes to the synchronized pointer and drops the partial packet with ``PACKET_CUT``, with ``host_ready`` low until the core side has finished.
-     - testbench run ``resets`` at seeds 2 and 8, in which ``host_rst_n`` alone cuts a point after every byte count from 0 to 41, 0 to 7 core cycles after the last byte taken, with the host offering the next point throughout, and ``host_ready`` must stay low at the first eight ``host_clk`` edges after each release. Sign-off ``gatesim`` repeats both runs on the synthesized and final netlists. ``tests/unit/host_link_tb.sv`` at seeds 1 to 3 (every byte position, host clock drifting against the core clock). These are zero-delay simulations, which cannot produce a reset that meets a ``host_clk`` edge, and no structural check of our own covers which registers ``host_rst_n`` clears
+     - testbench run ``resets`` at seeds 2 and 8, in which ``host_rst_n`` alone cuts a point after every byte count from 0 to 41, 0 to 7 core cycles after the last byte taken, with the host offering the next point throughout, and ``host_ready`` must stay low at the first eight ``host_clk`` edges after each release. Sign-off ``gatesim`` repeats both runs on the synthesized and final netlists. ``tests/unit/host_link_tb.sv`` at seeds 1 to 3 (every byte position, host clock drifting against the core clock). These are zero-delay simulations, which cannot produce a reset that meets a ``host_clk`` edge. ``make check-reset-domains`` (also in CI) therefore checks the RTL structure: every register that ``host_rst_n`` clears asynchronously may feed, on its own clock, only registers that it also clears, ``lmc_sync`` stages or a single flop bit (``accept_q``), and its bad cases ``tests/cases/reset_domains_bad_*`` fail
    * - R4
      - ``bist_en`` rising while the interpolator has ``A_MEN`` set breaks the one-cycle rule around ``A_BIST_EN``. March data then reaches the lanes and the PWM, and host writes are lost while the ring pointer advances.
      - high
