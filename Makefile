@@ -152,9 +152,18 @@ check-layout: $(BUILD)/final/$(DESIGN).odb
 check-layout-selftest: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	scripts/check_layout_selftest.sh
 
+# RESET DOMAINS
+# Registers cleared by host_rst_n feed only registers that it clears, synchronizers or one flop
+# bit, and in test mode every reset comes from rst_n alone. The bad cases in
+# tests/cases/reset_domains_bad_* must fail and the good one must pass.
+.PHONY: check-reset-domains
+check-reset-domains:
+	BUILD=$(BUILD) scripts/check_reset_domains.sh
+
 # NETLIST SIMULATIONS
 # Scan shift through every chain, one capture compared with the RTL, BIST and a four-state reset
-# on the final netlist, in Icarus 13 and Verilator.
+# on the final netlist, in Icarus 13 and Verilator. Shift and capture run again with host_rst_n
+# held low.
 .PHONY: check-netlist check-netlist-selftest
 check-netlist: $(BUILD)/final/$(DESIGN).odb
 	scripts/netlist_checks.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/netsim all
