@@ -21,6 +21,10 @@ declare -A runs=(
   [mbist_tb]="+fault=none +fault=point2_stuck1 +fault=speed_stuck0"
   [planner_tb]="$(ls tests/cases/motion/planner_*.txt | sed 's/^/+case=/' | tr '\n' ' ')"
   [interpolator_tb]="+seed=1"
+  [interpolator_accuracy_tb]="+case=tests/cases/motion/interpolator_accuracy.txt +fault=late"
+  [planner_profile_tb]="$(ls tests/cases/motion/profile_*.txt | sed 's/^/+case=/' | tr '\n' ' ')
+    +fault=junction_speed +fault=two_junctions +fault=stop_on_free_junction +fault=stall
+    +fault=acceleration +fault=jerk"
   [servo_lane_tb]="+seed=1"
   [capture_pwm_tb]="+seed=1"
 )
@@ -63,6 +67,41 @@ for bench in $(printf '%s\n' "${!runs[@]}" | sort); do
     fi
   done
 done
+
+# MODEL CHECKS
+model_check() {
+  local name=$1
+  shift
+  local log="$build/$name.log"
+  timeout 300 "$@" > "$log" 2>&1
+  local status=$?
+  local summary
+  summary=$(grep -E '[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ $status -eq 0 ] && [[ "$summary" =~ (^|[^0-9])0\ failed$ ]]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($summary)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  (${summary:-no summary line}, exit $status, see $log)"
+  fi
+}
+
+model_check planner_profile python3 tests/unit/planner_profile.py
+model_check planner_profile_self_test python3 tests/unit/planner_profile.py \
+  --self-test tests/cases/motion/profile_stall_after_clamp.txt
+model_check interpolator_accuracy python3 tests/unit/interpolator_accuracy.py
+
+# The accuracy bench reads exact values written by its generator, so a changed bound or case
+# set must be written again.
+python3 tests/unit/interpolator_accuracy.py --write --out "$build/interpolator_accuracy.txt" \
+  > "$build/interpolator_accuracy_write.log" 2>&1
+if cmp -s "$build/interpolator_accuracy.txt" tests/cases/motion/interpolator_accuracy.txt; then
+  passed=$((passed + 1))
+  echo "PASS  interpolator_accuracy.txt matches its generator"
+else
+  failed=$((failed + 1))
+  echo "FAIL  interpolator_accuracy.txt differs from tests/unit/interpolator_accuracy.py --write"
+fi
 
 echo "unit: $passed passed, $failed failed"
 [ $failed -eq 0 ]
