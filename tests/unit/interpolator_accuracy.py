@@ -19,7 +19,6 @@ PATH_POINTS = 12
 PATH_LENGTH = 40
 PATH_SPEED = 6 << 6            # 6 PU per tick, Q10.6
 SPAN_BASE = 64                 # ring address of the first random span
-VELOCITY_RATIO = 8             # weight ratio within which velocity is held to its bound
 
 
 def signed(value, bits):
@@ -67,9 +66,9 @@ def exact_setpoint(coordinates, weights, s, length, speed):
 
 # CASES
 # The equal-weight path is a smooth six-axis curve of about 2^25 LSB (131,000 counts), with
-# 1.0 to 2^-23 as the common weight. The random spans follow a connected path (steps of up to
-# 2^20 LSB between points, so the 24-bit u adds at most about 0.2 LSB) anywhere in the
-# coordinate range, with weights drawn log-uniformly from the whole nonzero Q8.24 range.
+# 1.0 to 2^-23 as the common weight. The random spans follow a connected path anywhere in the
+# coordinate range, with steps of 2^4 to 2^28 LSB between points and weights drawn
+# log-uniformly from the whole nonzero Q8.24 range.
 def equal_weight_cases():
     cases = []
     coordinates = [[round((1 << 25) * math.cos(0.2 * index + axis)) + axis * 1000000
@@ -94,17 +93,19 @@ def random_span_cases(seed, count):
     rng = random.Random(seed)
     cases = []
     for number in range(count):
-        current = [rng.randint(-(1 << 30), 1 << 30) for _ in range(AXES)]
+        step = 1 << rng.choice([4, 8, 12, 16, 20, 24, 28])
+        reach = (1 << 31) - 4 * step
+        current = [rng.randint(-reach, reach) for _ in range(AXES)]
         span = []
         for _ in range(4):
-            current = [value + rng.randint(-(1 << 20), 1 << 20) for value in current]
+            current = [value + rng.randint(-step, step) for value in current]
             span.append(current)
         kind = rng.randrange(3)
         if kind == 0:
             weights = [random_weight(rng)] * 4
         elif kind == 1:
             middle = random_weight(rng)
-            weights = [max(1, min((1 << 32) - 1, int(middle * 2 ** rng.uniform(-1.5, 1.5))))
+            weights = [max(1, min((1 << 32) - 1, int(middle * 2 ** rng.uniform(-4, 4))))
                        for _ in range(4)]
         else:
             weights = [random_weight(rng) for _ in range(4)]
@@ -118,20 +119,34 @@ def random_span_cases(seed, count):
     return cases
 
 
-# CHECK
-def velocity_checked(case):
-    return max(case["weights"]) <= VELOCITY_RATIO * min(case["weights"])
-
-
-def velocity_bound(reference, arguments):
-    return arguments.velocity_bound + abs(reference) * 2.0 ** -arguments.velocity_relative
+# BOUNDS
+# Interface, Control point: D is the largest difference between one axis's coordinates over
+# the points read (point k is not read at s = 0), r the ratio of their largest to smallest
+# weight and q = v / L. The velocity bound holds for r up to 256 and r D below 2^31. A velocity
+# whose exact value does not fit the 24-bit port is not held to it.
+def bounds(case):
+    used = 4 if case["s"] else 3
+    weights = case["weights"][:used]
+    ratio = Fraction(max(weights), min(weights))
+    advance = Fraction(case["speed"], 64 * case["length"])
+    position_bounds = []
+    velocity_bounds = []
+    for axis in range(AXES):
+        values = [point[axis] for point in case["coordinates"][:used]]
+        spread = max(values) - min(values)
+        position_bounds.append(5 + (16 + ratio) * spread / Fraction(1 << 26))
+        if ratio <= 256 and ratio * spread < 1 << 31:
+            velocity_bounds.append(2 + advance * (16 + Fraction(spread, 1 << 13)))
+        else:
+            velocity_bounds.append(None)
+    return position_bounds, velocity_bounds
 
 
 def case_group(case):
     return case["name"] if case["name"].startswith("weight") else "random spans"
 
 
-def run_cases(cases, arguments):
+def run_cases(cases):
     groups = {}
     for case in cases:
         points = [pack_point(c, w) for c, w in zip(case["coordinates"], case["weights"])]
@@ -139,35 +154,46 @@ def run_cases(cases, arguments):
                                                       case["speed"])
         exact_positions, exact_velocities = exact_setpoint(
             case["coordinates"], case["weights"], case["s"], case["length"], case["speed"])
-        group = case_group(case)
-        entry = groups.setdefault(group, dict(cases=0, failed=0, worst=0.0, worst_velocity=0.0,
-                                              first=None))
+        position_bounds, velocity_bounds = bounds(case)
+        entry = groups.setdefault(case_group(case), dict(cases=0, failed=0, worst=0.0,
+                                                         worst_ratio=0.0, velocities=0,
+                                                         worst_velocity=0.0, first=None))
         entry["cases"] += 1
-        position_error = max(abs(p - float(e)) for p, e in zip(positions, exact_positions))
-        bad = position_error > arguments.position_bound
-        velocity_error = 0.0
-        if velocity_checked(case):
-            for v, e in zip(velocities, exact_velocities):
-                error = abs(v - float(e))
-                velocity_error = max(velocity_error, error)
-                bad = bad or error > velocity_bound(float(e), arguments)
-        entry["worst"] = max(entry["worst"], position_error)
-        entry["worst_velocity"] = max(entry["worst_velocity"], velocity_error)
+        worst = 0.0
+        worst_velocity = 0.0
+        for axis in range(AXES):
+            error = abs(positions[axis] - exact_positions[axis])
+            worst = max(worst, float(error))
+            entry["worst_ratio"] = max(entry["worst_ratio"], float(error / position_bounds[axis]))
+            if velocity_bounds[axis] is not None and abs(exact_velocities[axis]) < (1 << 23) - 1:
+                error = abs(velocities[axis] - exact_velocities[axis])
+                entry["velocities"] += 1
+                worst_velocity = max(worst_velocity, float(error))
+                entry["worst_ratio"] = max(entry["worst_ratio"],
+                                           float(error / velocity_bounds[axis]))
+        entry["worst"] = max(entry["worst"], worst)
+        entry["worst_velocity"] = max(entry["worst_velocity"], worst_velocity)
+        bad = any(abs(positions[axis] - exact_positions[axis]) > position_bounds[axis]
+                  for axis in range(AXES))
+        bad = bad or any(velocity_bounds[axis] is not None
+                         and abs(exact_velocities[axis]) < (1 << 23) - 1
+                         and abs(velocities[axis] - exact_velocities[axis]) > velocity_bounds[axis]
+                         for axis in range(AXES))
         if bad:
             entry["failed"] += 1
             if entry["first"] is None:
                 entry["first"] = (f"{case['name']} s {case['s']} of {case['length']}, weights "
-                                  f"{case['weights']}: position off by {position_error:.1f} LSB, "
-                                  f"velocity by {velocity_error:.1f} LSB")
+                                  f"{case['weights']}: position off by {worst:.1f} LSB, "
+                                  f"velocity by {worst_velocity:.1f} LSB")
     return groups
 
 
 # RTL CASE FILE
-def write_case_file(cases, arguments, file_name):
+# An A line gives the trajectory, and an X line for each axis the exact position and velocity
+# and their bounds, times 256, with -1 for a velocity that is not held to a bound.
+def write_case_file(cases, file_name):
     points = {}
-    lines = [f"# generated by tests/unit/interpolator_accuracy.py --write, do not edit",
-             f"B {round(arguments.position_bound * 256)} {round(arguments.velocity_bound * 256)} "
-             f"{arguments.velocity_relative}"]
+    lines = ["# generated by tests/unit/interpolator_accuracy.py --write, do not edit"]
     for case in cases:
         for index, (c, w) in enumerate(zip(case["coordinates"], case["weights"])):
             address = case["address"] + index
@@ -185,24 +211,24 @@ def write_case_file(cases, arguments, file_name):
             lines.append(f"G {len(groups) - 1} {group.replace(' ', '_')}")
         positions, velocities = exact_setpoint(case["coordinates"], case["weights"], case["s"],
                                                case["length"], case["speed"])
-        fields = [groups.index(group), case["address"] + 3, case["s"], case["length"],
-                  case["speed"], 1 if velocity_checked(case) else 0]
-        fields += [round(value * 256) for value in positions + velocities]
-        lines.append("A " + " ".join(str(field) for field in fields))
+        position_bounds, velocity_bounds = bounds(case)
+        lines.append(f"A {groups.index(group)} {case['address'] + 3} {case['s']} "
+                     f"{case['length']} {case['speed']}")
+        for axis in range(AXES):
+            velocity_bound = velocity_bounds[axis]
+            if abs(velocities[axis]) >= (1 << 23) - 1:
+                velocity_bound = None
+            velocity_bound = -1 if velocity_bound is None else math.floor(velocity_bound * 256)
+            lines.append(f"X {round(positions[axis] * 256)} {round(velocities[axis] * 256)} "
+                         f"{math.floor(position_bounds[axis] * 256)} {velocity_bound}")
     pathlib.Path(file_name).write_text("\n".join(lines) + "\n")
     print(f"wrote {file_name}: {len(cases)} setpoints, {len(points)} points")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--position-bound", type=float, default=4.0,
-                        help="largest position error, LSB of Q24.8")
-    parser.add_argument("--velocity-bound", type=float, default=4.0,
-                        help="velocity error allowed at zero velocity, LSB of Q16.8 per tick")
-    parser.add_argument("--velocity-relative", type=int, default=16,
-                        help="velocity error grows by 2^-N of the velocity")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--spans", type=int, default=1000, help="random spans for the model")
+    parser.add_argument("--spans", type=int, default=2000, help="random spans for the model")
     parser.add_argument("--write", action="store_true",
                         help="write the RTL case file with the ring's worth of random spans")
     parser.add_argument("--out", default=str(CASE_FILE), help="case file that --write writes")
@@ -211,24 +237,22 @@ def main():
     cases = equal_weight_cases()
     if arguments.write:
         ring_spans = (1024 - SPAN_BASE) // 4
-        write_case_file(cases + random_span_cases(arguments.seed, ring_spans), arguments,
-                        arguments.out)
+        write_case_file(cases + random_span_cases(arguments.seed, ring_spans), arguments.out)
         return 0
 
     cases += random_span_cases(arguments.seed, arguments.spans)
-    groups = run_cases(cases, arguments)
+    groups = run_cases(cases)
     failed = 0
     for group, entry in groups.items():
         verdict = "ok  " if entry["failed"] == 0 else "FAIL"
         print(f"  {verdict}  {group}: {entry['cases'] - entry['failed']} of {entry['cases']} "
               f"within bound, worst position {entry['worst']:.1f} LSB, worst velocity "
-              f"{entry['worst_velocity']:.1f} LSB")
+              f"{entry['worst_velocity']:.1f} LSB ({entry['velocities']} held), worst error "
+              f"{entry['worst_ratio']:.3g} x its bound")
         if entry["first"]:
             print(f"        first: {entry['first']}")
         failed += 1 if entry["failed"] else 0
-    print(f"interpolator accuracy (position {arguments.position_bound} LSB, velocity "
-          f"{arguments.velocity_bound} LSB + 2^-{arguments.velocity_relative} x |v|): "
-          f"{len(groups) - failed} passed, {failed} failed")
+    print(f"interpolator accuracy: {len(groups) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -76,7 +76,8 @@ module interpolator_accuracy_tb;
   end
 
   // CASE FILE
-  // Reference values are the exact curve times 256, rounded.
+  // An A line is followed by one X line per axis: exact position, exact velocity and their
+  // bounds, all times 256, where a velocity bound of -1 is not held.
   int     cases;
   int     groups;
   string  group_name [16];
@@ -85,12 +86,10 @@ module interpolator_accuracy_tb;
   int     case_s [MAX_CASES];
   int     case_length [MAX_CASES];
   int     case_speed [MAX_CASES];
-  bit     case_velocity [MAX_CASES];
   longint case_pos [MAX_CASES][6];
   longint case_vel [MAX_CASES][6];
-  longint position_bound;
-  longint velocity_bound;
-  int     velocity_relative;
+  longint case_pos_bound [MAX_CASES][6];
+  longint case_vel_bound [MAX_CASES][6];
   string  path;
 
   task automatic load(input string file_name);
@@ -99,11 +98,10 @@ module interpolator_accuracy_tb;
     int           fields;
     string        line;
     int           address;
-    int           velocity_flag;
     int           group;
     string        name;
     logic [255:0] point;
-    longint       value [12];
+    int           axis;
     handle = $fopen(file_name, "r");
     if (handle == 0) begin
       $fatal(1, "cannot open %s", file_name);
@@ -111,7 +109,6 @@ module interpolator_accuracy_tb;
     cases = 0;
     groups = 0;
     number = 0;
-    position_bound = -1;
     while (!$feof(handle)) begin
       line = "";
       void'($fgets(line, handle));
@@ -120,8 +117,6 @@ module interpolator_accuracy_tb;
         continue;
       end
       case (line[0])
-        "B": fields = $sscanf(line, "B %d %d %d", position_bound, velocity_bound,
-                              velocity_relative) - 2;
         "G": begin
           fields = $sscanf(line, "G %d %s", group, name) - 1;
           if (group != groups || group >= 16) begin
@@ -136,20 +131,22 @@ module interpolator_accuracy_tb;
           point_mem[address] = point;
         end
         "A": begin
-          fields = $sscanf(line, "A %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
-                           case_group[cases], case_segment[cases], case_s[cases], case_length[cases],
-                           case_speed[cases], velocity_flag, value[0], value[1], value[2],
-                           value[3], value[4], value[5], value[6], value[7], value[8], value[9],
-                           value[10], value[11]) - 17;
-          if (case_group[cases] >= groups) begin
+          fields = $sscanf(line, "A %d %d %d %d %d", case_group[cases], case_segment[cases],
+                           case_s[cases], case_length[cases], case_speed[cases]) - 4;
+          if (case_group[cases] >= groups || (cases > 0 && axis != 6)) begin
             fields = 0;
           end
-          case_velocity[cases] = velocity_flag != 0;
-          for (int axis = 0; axis < 6; axis++) begin
-            case_pos[cases][axis] = value[axis];
-            case_vel[cases][axis] = value[6 + axis];
-          end
           cases = cases + 1;
+          axis = 0;
+        end
+        "X": begin
+          fields = $sscanf(line, "X %d %d %d %d", case_pos[cases - 1][axis],
+                           case_vel[cases - 1][axis], case_pos_bound[cases - 1][axis],
+                           case_vel_bound[cases - 1][axis]) - 3;
+          if (cases == 0 || axis >= 6) begin
+            fields = 0;
+          end
+          axis = axis + 1;
         end
         default: fields = 0;
       endcase
@@ -158,8 +155,8 @@ module interpolator_accuracy_tb;
       end
     end
     $fclose(handle);
-    if (position_bound < 0 || cases == 0) begin
-      $fatal(1, "%s: no bound line or no case", file_name);
+    if (cases == 0 || axis != 6) begin
+      $fatal(1, "%s: no case, or a case without six axes", file_name);
     end
   endtask
 
@@ -192,7 +189,6 @@ module interpolator_accuracy_tb;
     int     latency;
     bit     overrun;
     longint error;
-    longint allowed;
     int     group;
     group = case_group[number];
     group_cases[group] = group_cases[group] + 1;
@@ -218,16 +214,15 @@ module interpolator_accuracy_tb;
           error = magnitude(longint'(signed'(setpoint_pos[32*axis +: 32])) * 256
                             - case_pos[number][axis]);
           worst_position[group] = error > worst_position[group] ? error : worst_position[group];
-          check(error <= position_bound, group,
+          check(error <= case_pos_bound[number][axis], group,
                 $sformatf("segment %0d s %0d of %0d axis %0d: position %0d, exact %0.2f",
                           case_segment[number], case_s[number], case_length[number], axis,
                           signed'(setpoint_pos[32*axis +: 32]), case_pos[number][axis] / 256.0));
-          if (case_velocity[number]) begin
+          if (case_vel_bound[number][axis] >= 0) begin
             error = magnitude(longint'(signed'(setpoint_vel[24*axis +: 24])) * 256
                               - case_vel[number][axis]);
-            allowed = velocity_bound + (magnitude(case_vel[number][axis]) >> velocity_relative);
             worst_velocity[group] = error > worst_velocity[group] ? error : worst_velocity[group];
-            check(error <= allowed, group,
+            check(error <= case_vel_bound[number][axis], group,
                   $sformatf("segment %0d s %0d of %0d axis %0d: velocity %0d, exact %0.2f",
                             case_segment[number], case_s[number], case_length[number], axis,
                             signed'(setpoint_vel[24*axis +: 24]),
