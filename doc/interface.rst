@@ -93,7 +93,7 @@ Control point
 Bits of P       Field
 ==============  ================================================================================
 32a+31 to 32a   coordinate of axis a (a = 0 to 5), signed Q24.8 encoder counts
-223 to 192      weight, unsigned Q8.24, nonzero, within a ratio of about 8 across a segment for full velocity precision
+223 to 192      weight, unsigned Q8.24, nonzero, in any mix. Against the exact curve at the same segment and distance into it, a position is within 5 + (16 + r) D / 2\ :sup:`26` LSB of Q24.8, and a velocity within 2 + q (16 + D / 2\ :sup:`13`) LSB of Q16.8 where r is at most 256 and r D is below 2\ :sup:`31`. D is the largest difference in LSB between one axis's coordinates over the points read, r the ratio of their largest to smallest weight, and q = v / L for the path speed v in PU/tick (``model/make_interpolator_vectors.py --spans 200000``)
 239 to 224      knot, stored and not used (the basis is uniform)
 255 to 240      flags, stored and not used
 ==============  ================================================================================
@@ -356,7 +356,7 @@ backward pass reaching the executing segment                        it stops at 
 segment written while a backward pass runs                          the next pass takes it and starts again from the newest segment
 setpoint tick while the forward pass still computes its step        never happens, a step takes at most about 580 cycles of the 4,000
                                                                     between ticks (assertion in ``lmc_planner``)
-setpoint tick while the interpolator still computes a set           never happens, a set is valid 108 cycles after its tick (assertion in
+setpoint tick while the interpolator still computes a set           never happens, a set is valid 111 cycles after its tick (assertion in
                                                                     ``lmc_interpolator``)
 ==================================================================  ==========================================================================
 

@@ -291,16 +291,21 @@ Cycles          Step
 ==============  ==============================================================
 0 to 12         u = s / L
 13 to 29        speed / L
-13 to 39        powers of u, basis and weighted basis products
-40 to 58        weight sum, its normalization and reciprocal
-40 to 63        weighted numerators of the six positions
-65 to 70        positions
-71 to 103       derivative chains and velocities
-107             setpoint set valid
+13 to 30        powers of u, basis and its slopes
+31 to 42        exact weighted basis sum, weighted basis and weighted slope products
+43 to 61        weight sum, its normalization and reciprocal
+43 to 66        weighted numerators of the six positions
+68 to 73        positions
+74 to 106       derivative chains and velocities
+110             setpoint set valid
 ==============  ==============================================================
 
-The set is therefore valid 108 cycles after the tick, 20 cycles inside the deadline.
-The interpolator unit testbench holds the set to a deadline of exactly 108 cycles and expects an overrun at 107.
+The set is therefore valid 111 cycles after the tick, 17 cycles inside the deadline.
+The interpolator unit testbench holds the set to a deadline of exactly 111 cycles and expects an overrun at 110.
+
+The four weights of a segment are shifted left together until the largest has bit 31 set, because a rational B-spline does not change under a common scale of its weights.
+The weighted basis products are then summed exactly in the multiply-accumulate, and all four are shifted right by the amount that leaves that sum 31 bits wide.
+Scaling all four weights by a power of two therefore gives the same setpoints, and the accuracy is stated with the weight in :doc:`interface`.
 
 Two details of the RTL keep this schedule at 10 ns.
 The prefix adders of the multiply-accumulate, the offset and the divider keep the generate and propagate nets of every level (a ``keep`` attribute), because ABC would otherwise fold them into ripple chains of 30 to 40 gates in the flat netlist.

@@ -6,6 +6,8 @@ SCHEDULE below, so the latency from setpoint_tick to setpoint_valid is read off 
 that the RTL controller follows.
 """
 
+from fractions import Fraction
+
 AXES = 6
 ONE = 1 << 24
 
@@ -18,16 +20,17 @@ DIVIDE_G = 13             # speed / L, 16 iterations
 MAC_SCHEDULE = [
     (13, "u2"), (14, "t2"), (17, "u3"), (18, "t3"),
     (19, "db1"), (21, "db3"), (22, "db2"), (25, "db0"), (26, "b1"), (28, "b2"),
-    (31, "wb0"), (32, "wb3"), (33, "wdb0"), (34, "wdb1"), (35, "wb1"), (36, "wb2"),
-    (37, "wdb2"), (38, "wdb3"),
+    (31, "weighted basis sum"), (35, "wdb0"), (36, "wb0"), (37, "wb1"), (38, "wb2"), (39, "wb3"),
+    (40, "wdb1"), (41, "wdb2"), (42, "wdb3"),
 ]
-WEIGHT_SUM_READY = 40     # last weighted basis written at the end of cycle 39
-DIVIDE_R = 42             # W added in 40 and normalized in 41, 16 iterations, R usable in cycle 59
-N_START = 40              # six chains of four products, cycles 40 to 63
-RG_ISSUE = 64
-POS_START = 65            # one product per axis, cycles 65 to 70
-X_START = 71              # chains of four, with one velocity product after each following chain
-VEL_LAST = 103
+BASIS_SHIFT_READY = 38    # chain of four from cycle 31, its shift used in the sum stage from 38
+WEIGHT_SUM_READY = 43     # last weighted basis written at the end of cycle 42
+DIVIDE_R = 45             # W added in 43 and normalized in 44, 16 iterations, R usable in cycle 62
+N_START = 43              # six chains of four products, cycles 43 to 66
+RG_ISSUE = 67
+POS_START = 68            # one product per axis, cycles 68 to 73
+X_START = 74              # chains of four, with one velocity product after each following chain
+VEL_LAST = 106
 SETPOINT_VALID = VEL_LAST + 4          # cycle of setpoint_valid counted from traj_valid
 LATENCY = SETPOINT_VALID + 1           # counted from setpoint_tick
 
@@ -96,23 +99,37 @@ def evaluate(points, s, length, speed):
         u = (s << 24) // length
     values, slopes = basis(u)
     coordinates = []
-    half_weights = []
+    weights = []
     for index, point in enumerate(points):
         if index == 3 and s == 0:
             coordinates.append([0] * AXES)
-            half_weights.append(0)
+            weights.append(0)
             continue
         axes, weight = split_point(point)
         coordinates.append(axes)
-        half_weights.append(weight >> 1)
+        weights.append(weight)
+
+    # WEIGHT SCALE
+    # The four weights share one left shift that sets bit 31 of the largest, and the operand
+    # is the scaled weight over two with the dropped bit kept as a sticky bit.
+    weight_scale = min(leading_zeros(weights[0] | weights[1] | weights[2] | weights[3], 32), 31)
+    half_weights = []
+    for weight in weights:
+        scaled = (weight << weight_scale) & 0xFFFFFFFF
+        half_weights.append((scaled >> 1) | (scaled & 1))
 
     # WEIGHTED BASIS
-    weighted = [(half_weights[i] * values[i]) >> 27 for i in range(4)]
-    weighted_slope = [(half_weights[i] * slopes[i]) >> 27 for i in range(4)]
+    # The slopes can exceed the basis values near the ends of the segment, so their products
+    # keep the fixed shift of 27, and slope_shift makes up the difference to basis_shift.
+    products = [half_weights[i] * values[i] for i in range(4)]
+    basis_shift = max(sum(products).bit_length() - 31, 0)
+    weighted = [product >> basis_shift for product in products]
+    weighted_slope = [saturate((half_weights[i] * slopes[i]) >> 27, 32) for i in range(4)]
     weight_sum = sum(weighted) & 0xFFFFFFFF
     shift = min(leading_zeros(weight_sum, 32), 31)
     normalized = (weight_sum << shift) & 0xFFFFFFFF
     reciprocal = (1 << 31) - 1 if normalized == 0 else min((1 << 62) // normalized, (1 << 31) - 1)
+    slope_shift = 5 - shift + basis_shift
 
     # SPEED OVER LENGTH
     if length == 0:
@@ -131,7 +148,7 @@ def evaluate(points, s, length, speed):
         position = saturate((numerator * reciprocal) >> 30, 32)
         slope = sum(saturate(coordinates[i][axis] - position, 32) * weighted_slope[i]
                     for i in range(4))
-        slope = saturate(slope >> (32 - shift), 32)
+        slope = saturate(slope >> slope_shift, 32)
         velocity = saturate((slope * scale) >> (43 - length_shift), 24)
         positions.append(position)
         velocities.append(velocity)
@@ -139,20 +156,22 @@ def evaluate(points, s, length, speed):
 
 
 def reference(points, s, length, speed):
-    """Floating-point curve for the accuracy check of the fixed-point model."""
-    u = s / length if length else 0.0
-    values = [(1 - u) ** 3, 3 * u ** 3 - 6 * u ** 2 + 4, -3 * u ** 3 + 3 * u ** 2 + 3 * u + 1, u ** 3]
-    slopes = [-3 * (1 - u) ** 2, 9 * u ** 2 - 12 * u, -9 * u ** 2 + 6 * u + 3, 3 * u ** 2]
-    parsed = [split_point(point) for point in points]
+    """Exact curve at u = s / L, for the accuracy check of the fixed-point model."""
+    u = Fraction(s, length) if length else Fraction(0)
+    t = 1 - u
+    values = [t ** 3, 3 * u ** 3 - 6 * u ** 2 + 4, -3 * u ** 3 + 3 * u ** 2 + 3 * u + 1, u ** 3]
+    slopes = [-3 * t ** 2, 9 * u ** 2 - 12 * u, -9 * u ** 2 + 6 * u + 3, 3 * u ** 2]
+    parsed = [split_point(point) for point in points[:3]]
+    parsed.append(([0] * AXES, 0) if s == 0 else split_point(points[3]))
     weight = sum(parsed[i][1] * values[i] for i in range(4))
     weight_slope = sum(parsed[i][1] * slopes[i] for i in range(4))
+    advance = Fraction(speed, 64 * length) if length else Fraction(0)
     positions = []
     velocities = []
     for axis in range(AXES):
         numerator = sum(parsed[i][0][axis] * parsed[i][1] * values[i] for i in range(4))
         numerator_slope = sum(parsed[i][0][axis] * parsed[i][1] * slopes[i] for i in range(4))
         position = numerator / weight
-        derivative = (numerator_slope - position * weight_slope) / weight
         positions.append(position)
-        velocities.append(derivative * (speed / 64) / length * 256 / 256 if length else 0.0)
+        velocities.append((numerator_slope - position * weight_slope) / weight * advance)
     return positions, velocities

@@ -30,7 +30,7 @@ module lmc_interpolator (
 );
 
   localparam int AXES = 6;
-  localparam logic [6:0] LAST_STEP = 7'd106;       // setpoint_valid in step 107
+  localparam logic [6:0] LAST_STEP = 7'd109;       // setpoint_valid in step 110
   localparam logic [24:0] ONE = 25'h100_0000;
 
   // operand A sources
@@ -71,15 +71,18 @@ module lmc_interpolator (
   localparam logic [3:0] D_AXIS     = 4'd10;
   localparam logic [3:0] D_POS      = 4'd11;
   localparam logic [3:0] D_FINAL    = 4'd12;
+  localparam logic [3:0] D_BSHIFT   = 4'd13;       // weighted basis shift from the chain sum
 
   // result shifts
-  localparam logic [2:0] M_0        = 3'd0;
-  localparam logic [2:0] M_24       = 3'd1;
-  localparam logic [2:0] M_27       = 3'd2;
-  localparam logic [2:0] M_30       = 3'd3;
-  localparam logic [2:0] M_31       = 3'd4;
-  localparam logic [2:0] M_WEIGHT   = 3'd5;        // 32 minus the weight sum shift
-  localparam logic [2:0] M_VELOCITY = 3'd6;        // 43 minus the length shift, 24-bit result
+  localparam logic [3:0] M_0        = 4'd0;
+  localparam logic [3:0] M_24       = 4'd1;
+  localparam logic [3:0] M_27       = 4'd2;
+  localparam logic [3:0] M_30       = 4'd3;
+  localparam logic [3:0] M_31       = 4'd4;
+  localparam logic [3:0] M_WEIGHT   = 4'd5;        // 32 minus the weight sum shift
+  localparam logic [3:0] M_VELOCITY = 4'd6;        // 43 minus the length shift, 24-bit result
+  localparam logic [3:0] M_BASIS    = 4'd7;        // weighted basis shift
+  localparam logic [3:0] M_SLOPE    = 4'd8;        // slope_amount
 
   // SEQUENCER
   logic       busy;
@@ -164,9 +167,12 @@ module lmc_interpolator (
   end
 
   logic [3:0][AXES-1:0][31:0] coordinate;
-  logic [3:0][30:0]           half_weight;
+  logic [3:0][31:0]           weight;         // the weight, then from step 12 its operand
   logic [1:0]                 read_slot;
   logic                       read_capture;
+  logic                       scale_write;
+  logic [31:0]                weight_shifted;
+  logic [31:0]                weight_operand;
 
   assign read_slot = 2'(step - 7'd3);
   assign read_capture = busy && pt_rd_valid && step >= 7'd3 && step <= 7'd6;
@@ -174,10 +180,43 @@ module lmc_interpolator (
   always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       coordinate <= '0;
-      half_weight <= '0;
+      weight <= '0;
     end else if (read_capture) begin
       coordinate[read_slot] <= pt_rd_data[191:0];
-      half_weight[read_slot] <= pt_rd_data[223:193];
+      weight[read_slot] <= pt_rd_data[223:192];
+    end else if (scale_write) begin
+      weight[step[1:0]] <= weight_operand;
+    end
+  end
+
+  // WEIGHT SCALE
+  // One left shift for all four weights sets bit 31 of the largest. The stale weight of
+  // slot 3 is left out at s = 0. Steps 8 to 11 replace each weight by its scaled value
+  // over two, with the dropped bit ORed into bit 0 so that no nonzero weight becomes zero.
+  logic [31:0] weight_any;
+  logic [4:0]  weight_scale_zeros;
+  logic [4:0]  weight_scale;
+
+  assign scale_write = busy && step[6:2] == 5'd2;
+  assign weight_shifted = weight[step[1:0]] << weight_scale;
+  assign weight_operand = {1'b0, weight_shifted[31:2], weight_shifted[1] | weight_shifted[0]};
+
+  assign weight_any = weight[0] | weight[1] | weight[2] | (s_zero ? 32'd0 : weight[3]);
+
+  always_comb begin
+    weight_scale_zeros = 5'd31;
+    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+      if (weight_any[bit_index]) begin
+        weight_scale_zeros = 5'(31 - bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_scale <= '0;
+    end else if (busy && step == 7'd7) begin
+      weight_scale <= weight_scale_zeros;
     end
   end
 
@@ -216,11 +255,11 @@ module lmc_interpolator (
       divider_step <= 1'b0;
     end else begin
       load_speed <= busy && divider_next == 7'd13;
-      load_weight <= busy && divider_next == 7'd42;
+      load_weight <= busy && divider_next == 7'd45;
       divider_step <= (start || busy)
                    && ((divider_next >= 7'd1 && divider_next <= 7'd12)
                     || (divider_next >= 7'd14 && divider_next <= 7'd29)
-                    || (divider_next >= 7'd43 && divider_next <= 7'd58));
+                    || (divider_next >= 7'd46 && divider_next <= 7'd61));
     end
   end
 
@@ -282,6 +321,8 @@ module lmc_interpolator (
   logic [24:0] t;
   logic [30:0] speed_ratio;
   logic [30:0] reciprocal;
+  logic [4:0]  basis_shift;
+  logic [5:0]  slope_amount;             // slope chain shift, 5 minus the weight sum shift plus basis_shift
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,6 +333,7 @@ module lmc_interpolator (
       weight_sum <= '0;
       weight_shift <= '0;
       weight_normalized <= '0;
+      slope_amount <= '0;
     end else if (busy) begin
       if (step == 7'd12) begin
         u <= length_zero ? 24'd0 : quotient_next[23:0];
@@ -302,14 +344,17 @@ module lmc_interpolator (
       if (step == 7'd29) begin
         speed_ratio <= length_zero ? 31'd0 : quotient_next[30:0];
       end
-      if (step == 7'd40) begin
+      if (step == 7'd43) begin
         weight_sum <= weight_total;
       end
-      if (step == 7'd41) begin
+      if (step == 7'd44) begin
         weight_shift <= weight_zeros;
         weight_normalized <= weight_sum << weight_zeros;
       end
-      if (step == 7'd58) begin
+      if (step == 7'd45) begin
+        slope_amount <= 6'd5 + {1'b0, basis_shift} - {1'b0, weight_shift};
+      end
+      if (step == 7'd61) begin
         reciprocal <= quotient_next[31] ? 31'h7FFF_FFFF : quotient_next[30:0];
       end
     end
@@ -329,7 +374,7 @@ module lmc_interpolator (
     logic              chain_end;
     logic [26:0]       bias;
     logic [3:0]        destination;
-    logic [2:0]        mode;
+    logic [3:0]        mode;
   } operation_t;
 
   operation_t plan;
@@ -475,50 +520,60 @@ module lmc_interpolator (
       end
 
       // WEIGHTED BASIS
-      7'd31, 7'd32, 7'd35, 7'd36: begin
+      // The exact sum of the four weighted basis products sets the shift of each.
+      7'd31, 7'd32, 7'd33, 7'd34: begin
+        plan.issue = 1'b1;
+        plan.source_a = A_WEIGHT;
+        plan.source_b = B_BASIS;
+        plan.destination = D_BSHIFT;
+        plan.chain_start = next_step == 7'd31;
+        plan.chain_end = next_step == 7'd34;
+        case (next_step)
+          7'd31: plan.index = 2'd0;
+          7'd32: plan.index = 2'd3;
+          7'd33: plan.index = 2'd1;
+          default: plan.index = 2'd2;
+        endcase
+      end
+      7'd36, 7'd37, 7'd38, 7'd39: begin
         plan.issue = 1'b1;
         plan.source_a = A_WEIGHT;
         plan.source_b = B_BASIS;
         plan.destination = D_WBASIS;
-        plan.mode = M_27;
-        case (next_step)
-          7'd31: plan.index = 2'd0;
-          7'd32: plan.index = 2'd3;
-          7'd35: plan.index = 2'd1;
-          default: plan.index = 2'd2;
-        endcase
+        plan.mode = M_BASIS;
+        plan.index = 2'(next_step - 7'd36);
       end
-      7'd33, 7'd34, 7'd37, 7'd38: begin
+      7'd35, 7'd40, 7'd41, 7'd42: begin
         plan.issue = 1'b1;
         plan.source_a = A_WEIGHT;
         plan.source_b = B_SLOPE;
         plan.destination = D_WSLOPE;
         plan.mode = M_27;
         case (next_step)
-          7'd33: plan.index = 2'd0;
-          7'd34: plan.index = 2'd1;
-          7'd37: plan.index = 2'd2;
+          7'd35: plan.index = 2'd0;
+          7'd40: plan.index = 2'd1;
+          7'd41: plan.index = 2'd2;
           default: plan.index = 2'd3;
         endcase
       end
 
       // SCALE AND POSITIONS
-      7'd64: begin
+      7'd67: begin
         plan.issue = 1'b1;
         plan.source_a = A_RATIO;
         plan.source_b = B_RECIP;
         plan.destination = D_SCALE;
         plan.mode = M_31;
       end
-      7'd65, 7'd66, 7'd67, 7'd68, 7'd69, 7'd70: begin
+      7'd68, 7'd69, 7'd70, 7'd71, 7'd72, 7'd73: begin
         plan.issue = 1'b1;
         plan.source_a = A_AXIS;
         plan.source_b = B_RECIP;
         plan.destination = D_POS;
         plan.mode = M_30;
-        plan.axis = 3'(next_step - 7'd65);
+        plan.axis = 3'(next_step - 7'd68);
       end
-      7'd103: begin
+      7'd106: begin
         plan.issue = 1'b1;
         plan.source_a = A_AXIS;
         plan.source_b = B_SCALE;
@@ -530,8 +585,8 @@ module lmc_interpolator (
     endcase
 
     // NUMERATOR CHAINS
-    if (next_step >= 7'd40 && next_step <= 7'd63) begin
-      offset = 5'(next_step - 7'd40);
+    if (next_step >= 7'd43 && next_step <= 7'd66) begin
+      offset = 5'(next_step - 7'd43);
       plan.issue = 1'b1;
       plan.source_a = A_POINT;
       plan.source_b = B_WBASIS;
@@ -545,8 +600,8 @@ module lmc_interpolator (
 
     // SLOPE CHAINS AND VELOCITIES
     // Axis a's chain of four is followed by the velocity product of axis a - 1.
-    if (next_step >= 7'd71 && next_step <= 7'd74) begin
-      offset = 5'(next_step - 7'd71);
+    if (next_step >= 7'd74 && next_step <= 7'd77) begin
+      offset = 5'(next_step - 7'd74);
       plan.issue = 1'b1;
       plan.source_a = A_OFFSET;
       plan.source_b = B_WSLOPE;
@@ -554,11 +609,11 @@ module lmc_interpolator (
       plan.chain_start = offset[1:0] == 2'd0;
       plan.chain_end = offset[1:0] == 2'd3;
       plan.destination = D_AXIS;
-      plan.mode = M_WEIGHT;
+      plan.mode = M_SLOPE;
     end
     for (int chain = 1; chain < AXES; chain++) begin
-      if (next_step >= 7'(70 + 5 * chain) && next_step <= 7'(73 + 5 * chain)) begin
-        offset = 5'(next_step - 7'(70 + 5 * chain));
+      if (next_step >= 7'(73 + 5 * chain) && next_step <= 7'(76 + 5 * chain)) begin
+        offset = 5'(next_step - 7'(73 + 5 * chain));
         plan.issue = 1'b1;
         plan.source_a = A_OFFSET;
         plan.source_b = B_WSLOPE;
@@ -567,9 +622,9 @@ module lmc_interpolator (
         plan.chain_start = offset[1:0] == 2'd0;
         plan.chain_end = offset[1:0] == 2'd3;
         plan.destination = D_AXIS;
-        plan.mode = M_WEIGHT;
+        plan.mode = M_SLOPE;
       end
-      if (next_step == 7'(74 + 5 * chain)) begin
+      if (next_step == 7'(77 + 5 * chain)) begin
         plan.issue = 1'b1;
         plan.source_a = A_AXIS;
         plan.source_b = B_SCALE;
@@ -659,7 +714,7 @@ module lmc_interpolator (
       A_T2:     operand_a = 32'(t2);
       A_U3:     operand_a = 32'(u3);
       A_T3:     operand_a = 32'(t3);
-      A_WEIGHT: operand_a = 32'(half_weight[operation.index]);
+      A_WEIGHT: operand_a = weight[operation.index];
       A_POINT:  operand_a = point_value;
       A_OFFSET: operand_a = point_offset_saturated;
       A_AXIS:   operand_a = axis_value[operation.axis];
@@ -690,7 +745,7 @@ module lmc_interpolator (
   typedef struct packed {
     logic       write;
     logic [3:0] destination;
-    logic [2:0] mode;
+    logic [3:0] mode;
     logic [1:0] index;
     logic [2:0] axis;
   } result_tag_t;
@@ -702,7 +757,7 @@ module lmc_interpolator (
   logic [5:0]       product_amount;
   logic [5:0]       sum_amount;
   logic             sum_narrow;            // 24-bit velocity result
-  logic [12:0]      sum_write;             // one per destination
+  logic [13:0]      sum_write;             // one per destination
   logic [3:0]       sum_index;
   logic [AXES-1:0]  sum_axis;
 
@@ -734,7 +789,7 @@ module lmc_interpolator (
       product_tag <= issue_tag;
       sum_amount <= product_amount;
       sum_narrow <= product_tag.mode == M_VELOCITY;
-      sum_write <= product_tag.write ? 13'(1) << product_tag.destination : '0;
+      sum_write <= product_tag.write ? 14'(1) << product_tag.destination : '0;
       sum_index <= 4'(1) << product_tag.index;
       sum_axis <= AXES'(1) << product_tag.axis;
     end
@@ -765,6 +820,8 @@ module lmc_interpolator (
       M_31:       product_amount = 6'd31;
       M_WEIGHT:   product_amount = 6'd32 - {1'b0, weight_shift};
       M_VELOCITY: product_amount = 6'd43 - {1'b0, length_shift};
+      M_BASIS:    product_amount = {1'b0, basis_shift};
+      M_SLOPE:    product_amount = slope_amount;
       default:    product_amount = 6'd0;
     endcase
   end
@@ -782,6 +839,27 @@ module lmc_interpolator (
       if (shifted[63:31] != {33{shifted[63]}}) begin
         result = shifted[63] ? 32'h8000_0000 : 32'h7FFF_FFFF;
       end
+    end
+  end
+
+  // WEIGHTED BASIS SHIFT
+  // The chain sum is below 2^58, and its bits above 30 give the shift that leaves 31 bits.
+  logic [4:0] basis_length;
+
+  always_comb begin
+    basis_length = 5'd0;
+    for (int bit_index = 31; bit_index < 58; bit_index++) begin
+      if (mac_sum[bit_index]) begin
+        basis_length = 5'(bit_index - 30);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      basis_shift <= '0;
+    end else if (sum_write[D_BSHIFT]) begin
+      basis_shift <= basis_length;
     end
   end
 
