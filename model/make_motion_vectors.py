@@ -42,6 +42,18 @@ def host_dv2(length, v_end, accel, jerk):
     return min(int(low * low - v_end * v_end), 0xFFFFF)
 
 
+def legal_dv2(length, top, accel, jerk):
+    """Largest DV2 that brakes from the top speed within the length, from and to zero acceleration."""
+    low, high = 0, min(int(top * top), 0xFFFFF)
+    while low < high:
+        middle = (low + high + 1) // 2
+        if scurve_distance(top, math.sqrt(top * top - middle), accel, jerk) <= length:
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
 def host_segments(lengths, vlim2, accel, jerk):
     """DV2 per segment as a host planner would send it, from the end of the path backward."""
     count = len(lengths)
@@ -70,6 +82,7 @@ class Scenario:
         self.speed_writes = 0
         self.initial_speed = {}
         self.ticks_running = True
+        self.profile = []
 
     def emit(self, text):
         self.lines.append(text)
@@ -112,10 +125,26 @@ class Scenario:
         present = self.model.trajectory()
         self.emit(f"T {self.next_tick}")
         self.expected.append((self.ticks, present, self.retired))
-        self.retired = self.model.tick()
+        self.retired = self.record(self.model)
         self.ticks += 1
         self.cycle = max(self.cycle, self.next_tick + STEP_WINDOW)
         self.next_tick += TICK_PERIOD
+
+    def record(self, model):
+        """One tick of the model, with the speed profile that the rules below are checked on."""
+        moving = model.started and (not model.parked or model.planned(model.k))
+        segment = model.k
+        landings = len(model.landings)
+        driving = model.motion_en and model.feed > 0
+        limits = (model.accel << 8, model.jerk)
+        retired = model.tick()
+        if not moving:
+            self.profile.append(None)
+            return retired
+        landed = len(model.landings) > landings
+        junction = model.speed[segment] if retired and not landed else None
+        self.profile.append((model.v_out, landed, junction, driving, limits))
+        return retired
 
     def run_ticks(self, count):
         for _ in range(count):
@@ -123,6 +152,13 @@ class Scenario:
 
     def moving(self):
         return not self.model.parked or self.model.planned(self.model.k)
+
+    def check_profile(self):
+        faults = profile_faults(self.profile)
+        for tick, text in faults[:5]:
+            print(f"  tick {tick}: {text}")
+        if faults:
+            raise SystemExit(f"planner_{self.name}: {len(faults)} ticks break the forward pass rules")
 
     def save(self, check_speed=True):
         OUTPUT.mkdir(parents=True, exist_ok=True)
@@ -147,6 +183,40 @@ class Scenario:
         landings = len(model.landings)
         print(f"planner_{self.name}: {self.ticks} ticks, {self.speed_writes} speed writes, "
               f"{model.clamps} clamps, {landings} landings, segment {model.k}")
+
+
+# PROFILE RULES
+def profile_faults(profile):
+    """Breaks of the forward pass rules on a legal path, as (tick, text).
+
+    The acceleration is the change of the presented speed from one tick to the next, so a clamp
+    shows up in it. The tick that lands on a stop junction is left out, because the specification
+    lets the speed drop to zero there, and the profile starts again from rest after it.
+    """
+    faults = []
+    history = None
+    for tick, entry in enumerate(profile):
+        if entry is None:
+            history = None
+            continue
+        speed, landed, junction, driving, (accel, jerk) = entry
+        if junction is not None and speed * speed > junction << 48:
+            faults.append((tick, f"junction passed at {speed / 2**24:.4f} PU/tick above its v2 {junction}"))
+        if speed == 0 and not landed and driving:
+            faults.append((tick, "stopped with motion enabled"))
+        if landed:
+            history = None
+            continue
+        if history is None:
+            history = (0, 0)
+        previous_speed, previous_accel = history
+        change = speed - previous_speed
+        if abs(change) > accel:
+            faults.append((tick, f"acceleration {change} above {accel}"))
+        if abs(change - previous_accel) > jerk:
+            faults.append((tick, f"acceleration change {change - previous_accel} above JERK {jerk}"))
+        history = (speed, change)
+    return faults
 
 
 def to_accel(value):
@@ -316,6 +386,68 @@ def case_reach_executing():
     scenario.save()
 
 
+# FORWARD PASS ON LEGAL PATHS
+def legal_case(name, accel, jerk, feed, segments, ticks):
+    scenario = Scenario(name)
+    scenario.configure("feed", feed)
+    scenario.configure("accel", accel)
+    scenario.configure("jerk", jerk)
+    scenario.configure("motion_en", 1)
+    start_points(scenario)
+    for length, dv2, vlim2 in segments:
+        scenario.write(segment_word(length, dv2, vlim2))
+    while scenario.moving() and scenario.ticks < ticks:
+        scenario.tick()
+    scenario.run_ticks(2)
+    scenario.check_profile()
+    scenario.save()
+
+
+def case_short_segments():
+    # one junction per tick cuts the speed in the short segments, and v2 = 50 lies ahead of them
+    segments = [(600, 0, 50)] + [(2 + index % 2, 0, 50) for index in range(40)] + [(600, 50, 0)]
+    legal_case("short_segments", 0xFFFF, 0xFFFF, 0xFFFF, segments, 1500)
+
+
+def case_feed_ramp():
+    segments = [(100000, 10000, 10000), (100000, 10000, 10000), (100000, 10000, 0)]
+    legal_case("feed_ramp", 0xFFFF, 0xFFFF, 128, segments, 120)
+    legal_case("feed_ramp_slow", 0x4000, 0x1000, 300, segments, 400)
+
+
+def case_junction_approach():
+    segments = [(1992, 34, 19), (2028, 35, 51), (672, 4, 0), (2023, 35, 22), (1495, 20, 0),
+                (584, 3, 32), (1177, 13, 23), (731, 5, 51), (560, 2, 65), (996, 9, 48),
+                (197, 0, 21), (814, 6, 26)]
+    legal_case("junction_approach", 0x9347, 0x957, 455, segments, 6000)
+
+
+def case_legal_paths():
+    """Random paths whose DV2 the host computed from FEED under the register ACCEL and JERK."""
+    rng = random.Random(24)
+    scenario = Scenario("legal_paths")
+    start_points(scenario)
+    for _ in range(4):
+        accel = rng.randint(0x200, 0xFFFF)
+        jerk = rng.randint(0x200, 0xFFFF)
+        feed = rng.randint(64, 512)
+        scenario.configure("feed", feed)
+        scenario.configure("accel", accel)
+        scenario.configure("jerk", jerk)
+        scenario.configure("motion_en", 1)
+        top = feed / 64
+        for index in range(6):
+            length = rng.randint(10, 300)
+            vlim2 = 0 if index == 5 else rng.choice([0, rng.randint(1, 80), 0xFFFFF])
+            dv2 = legal_dv2(length, top, accel / 65536, jerk / (1 << 24))
+            scenario.write(segment_word(length, dv2, vlim2))
+        while scenario.moving() and scenario.ticks < 4000:
+            scenario.tick()
+    scenario.run_ticks(2)
+    scenario.check_profile()
+    scenario.save()
+
+
 def main():
     case_basic()
     case_stop_mid()
@@ -324,6 +456,10 @@ def main():
     case_batched()
     case_config_change()
     case_reach_executing()
+    case_short_segments()
+    case_feed_ramp()
+    case_junction_approach()
+    case_legal_paths()
 
 
 if __name__ == "__main__":

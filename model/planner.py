@@ -6,7 +6,8 @@ still running when the forward step reads its junction (the testbench keeps them
 in the case where the two meet on purpose in one cycle).
 
 A junction is an exact stop when its segment word has VLIM2 = 0. The planner never sees the
-point flags. The assertions in step() hold the value ranges that the RTL datapath widths rely on.
+point flags. The assertions in the forward step hold the value ranges that the RTL datapath widths
+rely on.
 """
 
 RING = 1024
@@ -17,9 +18,11 @@ DIST_FRAC = 8            # internal distance s is Q24.8
 SPEED_TO_MOVE = SPEED_FRAC - DIST_FRAC
 SPEED_TO_TRAJ = SPEED_FRAC - 6
 SPEED_MAX = (1 << 34) - 1
-LOOKAHEAD_MAX = (1 << 32) - 1
-RAMP_MAX = (1 << 36) - 1
-CREEP_LIMIT = 64         # a quarter PU before a stop junction
+RAMP_MAX = (1 << 33) - 1
+DISTANCE_MAX = (1 << 32) - 1
+TICK_FRAC = 4            # ramp and braking times carry four fraction bits
+CREEP_SPEED = 1 << 22    # a quarter PU per tick into a stop junction
+TWO_THIRDS = 0xAA        # 2/3 with eight fraction bits, rounded down
 
 
 def isqrt(value):
@@ -154,90 +157,64 @@ class Planner:
 
     def step(self):
         k = self.k
-        length, dv2, _ = split_segment(self.segment[k])
-        length = max(length, 1)
+        length = max(split_segment(self.segment[k])[0], 1)
         v2_end = self.speed[k]
         has_next = k != self.plan_newest
-        next_length = split_segment(self.segment[(k + 1) & MASK])[0] if has_next else 0
+        next_segment = (k + 1) & MASK
+        next_length = split_segment(self.segment[next_segment])[0] if has_next else 0
+        v2_next = self.speed[next_segment] if has_next else 0
         accel = self.accel << 8
         jerk = self.jerk
         feed = (self.feed if self.motion_en else 0) << (SPEED_FRAC - 6)
         v = self.v
         a = self.a
-
-        # CEILING WITH LOOKAHEAD
-        ramp_ticks = accel // jerk if jerk else 0
-        lookahead = min((v >> SPEED_TO_MOVE) * ramp_ticks, LOOKAHEAD_MAX)
         remaining = (length << DIST_FRAC) - self.s
-        ahead = remaining - lookahead if remaining > lookahead else 0
-        if v2_end == 0:
-            ahead = max(ahead, remaining >> 2)
-        quotient = ((dv2 * ahead) << 12) // length
-        assert quotient < 1 << 40
-        envelope = (v2_end << 20) + quotient
-        target = isqrt(envelope << 8) << 10
-        if v2_end == 0 and remaining < CREEP_LIMIT:
-            target = max(target, remaining << SPEED_TO_MOVE)
-        target = min(target, feed)
 
-        # JERK-LIMITED TRACKER
-        error = target - v
-        if accel == 0 or jerk == 0:
-            a_next = 0
+        # JUNCTION LIMIT
+        stop = not has_next or v2_end == 0
+        junction = 0
+        if stop:
+            limit = CREEP_SPEED
+            relaxed = False
         else:
-            size = abs(a)
-            assert size < 1 << 24
-            steps = size // jerk
-            rest = size - steps * jerk
-            ramp_change = min((steps * (size + rest)) >> 1, RAMP_MAX)
-            if error >= 0:
-                if a < 0:
-                    a_next = min(a + jerk, accel)
-                elif ramp_change + a >= error:
-                    a_next = max(a - jerk, 0)
-                else:
-                    a_next = min(a + jerk, accel)
-            else:
-                if a > 0:
-                    a_next = max(a - jerk, -accel)
-                elif ramp_change + size >= -error:
-                    a_next = min(a + jerk, 0)
-                else:
-                    a_next = max(a - jerk, -accel)
-        candidate = v + a_next
-        if (error >= 0 and candidate > target) or (error < 0 and candidate < target):
-            candidate = target
-            a_next = 0
-        candidate = min(max(candidate, 0), SPEED_MAX)
+            junction = isqrt(v2_end << 28) << 10
+            limit = min(junction, next_length << SPEED_FRAC)
+            relaxed = v2_next >= v2_end
+
+        # CANDIDATES
+        if accel == 0 or jerk == 0:
+            choice = 0
+        else:
+            choice = self.choose(v, a, accel, jerk, feed, remaining, limit, relaxed, next_length)
 
         # FINAL CLAMP
+        candidate = min(max(v + choice, 0), SPEED_MAX)
+        a_next = choice
         move = candidate >> SPEED_TO_MOVE
         land = False
         clamped = False
         if move >= remaining:
-            if not has_next or v2_end == 0:
+            if stop:
                 land = True
                 self.landings.append((k, move, remaining))
                 move = remaining
                 candidate = move << SPEED_TO_MOVE
                 a_next = 0
             else:
-                junction_speed = isqrt(v2_end << 28) << 10
-                if candidate > junction_speed:
-                    self.clamp_log.append((k, candidate, junction_speed))
-                    candidate = junction_speed
-                    a_next = 0
+                if candidate > junction:
+                    self.clamp_log.append((k, candidate, junction))
+                    candidate = junction
                     clamped = True
                     move = candidate >> SPEED_TO_MOVE
-                limit = remaining + (next_length << DIST_FRAC) - 1
-                if move > limit:
-                    move = limit
+                bound = remaining + (next_length << DIST_FRAC) - 1
+                if move > bound:
+                    move = bound
                     candidate = move << SPEED_TO_MOVE
-                    a_next = 0
                     clamped = True
         if clamped:
+            # the profile goes on from the cut speed
             self.clamps += 1
-            a_next = max(min(candidate - v, accel), -accel)
+            a_next = 0
 
         # ADVANCE
         retired = 0
@@ -256,3 +233,112 @@ class Planner:
         self.a = a_next
         self.run_passes()
         return retired
+
+    def choose(self, v, a, accel, jerk, feed, remaining, limit, relaxed, next_length):
+        """Acceleration for the next tick, at most JERK away from the present one."""
+        # RAMP OF THE PRESENT ACCELERATION
+        size = abs(a)
+        ticks = -(-(size << TICK_FRAC) // jerk)
+        assert ticks < 1 << 28
+        ramp = min((size * ticks) >> (TICK_FRAC + 1), RAMP_MAX)
+
+        # FEED TRACKER
+        error = feed - v
+        half = error - (a >> 1)
+        slack_hold = half - ramp if a >= 0 else half + ramp
+        up_raw = a + jerk
+        up = min(up_raw, accel)
+        if a >= 0:
+            rise = up_raw
+        elif up_raw <= 0:
+            rise = size
+        else:
+            rise = jerk
+        slack_up = slack_hold - rise
+        offset = error - a
+        exact = abs(error) <= min(jerk, accel) and abs(offset) <= jerk
+        if slack_up >= 0:
+            kind = "up"
+        elif exact and offset > 0:
+            kind = "exact"
+        elif slack_hold >= 0:
+            kind = "hold"
+        elif exact:
+            kind = "exact"
+        else:
+            kind = "down"
+
+        # JUNCTION ENVELOPE
+        if kind != "down":
+            if kind == "up":
+                choice = up
+                if a >= 0:
+                    ticks_next = ticks + (1 << TICK_FRAC)
+                elif up_raw <= 0:
+                    ticks_next = ticks - (1 << TICK_FRAC)
+                else:
+                    ticks_next = (1 << TICK_FRAC) - ticks
+                ramp_next = min(max(ramp + up_raw, 0), RAMP_MAX)
+            elif kind == "hold":
+                choice = a
+                ticks_next = ticks
+                ramp_next = ramp
+            else:
+                choice = error
+                ticks_next = 0
+                ramp_next = 0
+            if not self.reachable(v, choice, ticks_next, ramp_next, accel, jerk, remaining,
+                                  limit, relaxed, next_length):
+                kind = "down"
+            elif kind == "hold" and feed - slack_hold - 2 * jerk < 0:
+                choice = up
+        if kind != "down":
+            return choice
+
+        # BRAKE, unless the final speed could ramp below zero
+        # The final speed of a ramp is estimated from a ramp time rounded up, which puts it at most
+        # JERK / 8 + 1 above the true one, so two JERK of margin keep the true one above zero.
+        choice = max(a - jerk, -accel)
+        if a >= jerk:
+            fall = a
+        elif a >= 0:
+            fall = jerk
+        else:
+            fall = jerk - a
+        final_hold = feed - slack_hold - 2 * jerk
+        if final_hold - fall < 0:
+            choice = up if final_hold < 0 else a
+        return choice
+
+    def reachable(self, v, choice, ticks, ramp, accel, jerk, remaining, limit, relaxed,
+                  next_length):
+        """Whether the junction limit can still be met after this tick's acceleration."""
+        speed = min(max(v + choice, 0), SPEED_MAX)
+        peak = speed + ramp
+        third = (ramp * TWO_THIRDS) >> 8
+        offset = min((ticks * (speed + third)) >> (TICK_FRAC + SPEED_TO_MOVE), DISTANCE_MAX)
+        rest = remaining - (speed >> SPEED_TO_MOVE)
+        excess = peak - limit
+        if excess <= 0:
+            if choice <= 0:
+                return True
+            if relaxed:
+                return offset <= rest + (next_length << DIST_FRAC)
+            return offset <= rest
+        if rest <= 0:
+            return False
+        if choice < 0 and excess < 2 * ramp:
+            return True
+        spare = rest - offset if choice >= 0 else rest + offset
+        if spare < 0 or peak > SPEED_MAX:
+            return False
+        spare = min(spare, DISTANCE_MAX)
+        time = (spare << (TICK_FRAC + SPEED_TO_MOVE)) // (peak + limit)
+        assert time < 1 << 30
+        rate = jerk * time
+        if rate <= accel << TICK_FRAC:
+            reach = (rate * time) >> (2 * TICK_FRAC)
+        else:
+            ramp_time = (accel << TICK_FRAC) // jerk
+            reach = (accel * (2 * time - ramp_time)) >> TICK_FRAC
+        return excess <= reach

@@ -67,11 +67,12 @@ module lmc_planner (
   // PORT ARBITRATION
   // The forward pass owns both read ports whenever it asks, and the backward pass issues only in
   // cycles where the forward pass asks for neither. A backward write follows its issue by three
-  // cycles, and the forward speed read follows the accepted segment read by three cycles, so the
-  // two never meet on one address. The assertion below holds that.
+  // cycles, and each forward speed read follows an accepted forward segment read by three cycles,
+  // so the two never meet on one address. The assertion below holds that.
   logic       fwd_seg_request;
   logic [9:0] fwd_seg_addr;
   logic       fwd_spd_request;
+  logic [9:0] fwd_spd_addr;
   logic       fwd_seg_go;
   logic       fwd_spd_go;
   logic       bwd_request;
@@ -97,7 +98,7 @@ module lmc_planner (
     end
     if (fwd_spd_go) begin
       spd_rd_en = 1'b1;
-      spd_rd_addr = current;
+      spd_rd_addr = fwd_spd_addr;
     end else if (bwd_go && !bwd_head) begin
       spd_rd_en = 1'b1;
       spd_rd_addr = bwd_issue_addr;
@@ -255,34 +256,50 @@ module lmc_planner (
     F_WAIT_SPEED,
     F_READ_NEXT,
     F_WAIT_NEXT,
+    F_READ_AHEAD,
+    F_WAIT_AHEAD,
     F_REMAIN,
-    F_RAMP_TICKS,
-    F_LOOKAHEAD,
-    F_AHEAD,
-    F_QUARTER,
-    F_PRODUCT,
-    F_QUOTIENT,
-    F_ROOT,
-    F_FEED,
-    F_ERROR,
-    F_SIZE,
-    F_STEPS,
-    F_STEP_SUM,
-    F_RAMP,
-    F_RAMP_COMPARE,
-    F_JERK_STEP,
-    F_ACCEL_CAP,
-    F_CANDIDATE,
-    F_OVERSHOOT,
-    F_REACH,
     F_JUNCTION,
-    F_JUNCTION_COMPARE,
+    F_TICKS,
+    F_RAMP,
+    F_ERROR,
+    F_HALF,
+    F_SLACK,
+    F_UP,
+    F_SLACK_UP,
+    F_OFFSET,
+    F_CHOOSE,
+    F_TICKS_NEXT,
+    F_RAMP_NEXT,
+    F_SPEED_NEXT,
+    F_PEAK,
+    F_THIRD,
+    F_THIRD_SUM,
+    F_DISTANCE,
+    F_REST,
+    F_EXCESS,
+    F_MARGIN_SUM,
+    F_MARGIN,
+    F_STRONG,
+    F_SPARE,
+    F_DIVISOR,
+    F_TIME,
+    F_RATE,
+    F_REACH_JERK,
+    F_RAMP_TIME,
+    F_TWICE,
+    F_REACH_ACCEL,
+    F_FITS,
+    F_DOWN,
+    F_FINAL_HOLD,
+    F_FINAL_MARGIN,
+    F_FLOOR,
+    F_FINAL,
+    F_REACH,
+    F_CLAMP,
     F_LIMIT_SUM,
     F_LIMIT_COMPARE,
     F_LIMIT,
-    F_CLAMP_CHANGE,
-    F_CLAMP_HIGH,
-    F_CLAMP_LOW,
     F_PASS,
     F_MOVE,
     F_ADVANCE
@@ -294,6 +311,11 @@ module lmc_planner (
   localparam logic [2:0] OP_DIV  = 3'd3;
   localparam logic [2:0] OP_SQRT = 3'd4;
 
+  localparam logic [33:0] SPEED_MAX = {34{1'b1}};
+  localparam logic [32:0] RAMP_MAX = {33{1'b1}};
+  localparam logic [33:0] CREEP_SPEED = 34'd1 << 22;   // a quarter PU per tick
+  localparam logic [7:0]  TWO_THIRDS = 8'hAA;
+
   forward_state_t state;
   logic [1:0]  read_wait;
   logic        arith_issued;
@@ -303,10 +325,10 @@ module lmc_planner (
   logic [33:0] speed;                  // Q10.24
   logic [25:0] accel;                  // signed, LSB 2^-24
   logic [23:0] length;
-  logic [19:0] dv2;
   logic [19:0] v2_end;
   logic [23:0] next_length;
   logic        has_next;
+  logic        relaxed;                // next junction at least as fast as this one
 
   // configuration sampled at the tick
   logic [15:0] accel_limit;
@@ -314,12 +336,27 @@ module lmc_planner (
   logic [15:0] feed;
 
   // step temporaries
-  logic [35:0] work;
-  logic [34:0] target;
-  logic [35:0] candidate;              // holds |accel| until the candidate speed is formed
-  logic        error_negative;
-  logic        step_up;
-  logic        cap_at_limit;
+  logic [23:0] junction_root;          // junction speed in PU/tick with 14 fraction bits
+  logic        capped;                 // next segment length below the junction speed
+  logic [29:0] ticks;                  // ramp time, later the braking half time, 4 fraction bits
+  logic [32:0] ramp;                   // speed change of the ramp to zero acceleration
+  logic        error_fits;
+  logic        offset_fits;
+  logic        offset_positive;
+  logic [35:0] slack;
+  logic [26:0] step_raw;               // accel + JERK, later accel - JERK
+  logic        up_nonpositive;
+  logic [25:0] up;
+  logic        up_ok;
+  logic        hold_ok;
+  logic        holding;
+  logic [25:0] choice;
+  logic [33:0] next_speed;
+  logic        peak_high;
+  logic [35:0] peak_excess;            // peak speed, then its excess over the junction limit
+  logic [31:0] distance;               // ramp distance, later the spare distance
+  logic [32:0] rest;
+  logic        final_negative;
   logic        land;
   logic        clamped;
   logic        passed;
@@ -334,7 +371,6 @@ module lmc_planner (
   logic        arith_done;
   logic [35:0] arith_high;
   logic [49:0] arith_low;
-  logic [35:0] arith_remainder;
   logic [24:0] arith_root;
   logic        arith_negative;
 
@@ -350,7 +386,6 @@ module lmc_planner (
     .done         (arith_done),
     .high         (arith_high),
     .low          (arith_low),
-    .remainder    (arith_remainder),
     .root         (arith_root),
     .negative     (arith_negative)
   );
@@ -360,43 +395,77 @@ module lmc_planner (
   logic [9:0]  next_segment;
   logic        current_planned;
   logic        next_planned;
+  logic        stop;
+  logic        accel_off;
   logic [35:0] accel_wide;
+  logic [23:0] size;                   // |accel|
+  logic [35:0] choice_wide;
+  logic [35:0] step_wide;
+  logic [35:0] rest_wide;
   logic [25:0] accel_top;
   logic [25:0] accel_bottom;
+  logic [33:0] junction_speed;
+  logic [33:0] limit;
   logic [17:0] move;
-  logic [20:0] envelope_high;
-  logic        creep;
-  logic [34:0] ceiling;
-  logic [34:0] ramp_total;
-  logic        accel_off;
+  logic [15:0] exact_bound;
+  logic        result_zero;
+  logic        result_above_top;
+  logic        result_below_bottom;
+  logic        result_fits_bound;
+  logic        result_fits_jerk;
+  logic        rate_in_jerk_regime;
+  logic [35:0] reach;
 
   assign length_safe = (length == 24'd0) ? 24'd1 : length;
   assign next_segment = current + 10'd1;
   assign current_planned = plan_any && ((plan_newest - current) != 10'h3FF);
   assign next_planned = plan_any && (current != plan_newest);
+  assign stop = !has_next || v2_end == 20'd0;
+  assign accel_off = jerk == 16'd0 || accel_limit == 16'd0;
   assign accel_wide = {{10{accel[25]}}, accel};
+  assign size = accel[25] ? 24'(-accel) : accel[23:0];
+  assign choice_wide = {{10{choice[25]}}, choice};
+  assign step_wide = {{9{step_raw[26]}}, step_raw};
+  assign rest_wide = {{3{rest[32]}}, rest};
   assign accel_top = {2'b00, accel_limit, 8'd0};
   assign accel_bottom = {~accel_top[25:8] + 18'd1, 8'd0};
-  assign move = candidate[33:16];
-  assign envelope_high = {1'b0, arith_low[39:20]} + {1'b0, v2_end};
-  assign creep = v2_end == 20'd0 && position < 32'd64 && arith_root < 25'd4096
-                 && {position[5:0], 6'd0} > arith_root[11:0];
-  assign ceiling = creep ? {13'd0, position[5:0], 16'd0} : {arith_root, 10'd0};
+  assign junction_speed = {junction_root, 10'd0};
+  assign limit = stop ? CREEP_SPEED : capped ? {next_length[9:0], 24'd0} : junction_speed;
+  assign move = next_speed[33:16];
 
-  // Saturating at 2^35 - 1 keeps the ramp test exact, because 2 * |error| is always below it.
-  assign ramp_total = (arith_high[31:3] != 29'd0) ? {35{1'b1}} : {arith_high[2:0], arith_low[31:0]};
-  assign accel_off = jerk == 16'd0 || accel_limit == 16'd0;
+  // small compares on the last sum, for the exact landing on the feed and the acceleration caps
+  assign exact_bound = (accel_limit[15:8] == 8'd0 && {accel_limit[7:0], 8'd0} < jerk)
+                       ? {accel_limit[7:0], 8'd0} : jerk;
+  assign result_zero = arith_high == 36'd0;
+  assign result_fits_bound = arith_high[35] ? (arith_high[35:16] == {20{1'b1}} && ~arith_high[15:0] < exact_bound)
+                                            : (arith_high[35:16] == 20'd0 && arith_high[15:0] <= exact_bound);
+  assign result_fits_jerk = arith_high[35] ? (arith_high[35:16] == {20{1'b1}} && ~arith_high[15:0] < jerk)
+                                           : (arith_high[35:16] == 20'd0 && arith_high[15:0] <= jerk);
+  assign result_above_top = !arith_high[26] && arith_high[25:0] > accel_top;
+  assign result_below_bottom = arith_high[26] && ~arith_high[25:0] >= accel_top;
+
+  // J x braking half time against ACCEL, both with 4 fraction bits
+  assign rate_in_jerk_regime = arith_high[35:12] == 24'd0
+                               && {arith_high[11:0], arith_low[31:16]} <= {accel_limit, 12'd0};
+
+  // speed change that the allowed braking time reaches, saturated above any excess
+  assign reach = (arith_high[35:15] != 21'd0) ? {1'b0, {35{1'b1}}} : {1'b0, arith_high[14:0], arith_low[31:12]};
 
   always_comb begin
     fwd_seg_request = 1'b0;
     fwd_seg_addr = current;
     fwd_spd_request = 1'b0;
+    fwd_spd_addr = current;
     case (state)
       F_READ_SEGMENT: fwd_seg_request = 1'b1;
       F_READ_SPEED: fwd_spd_request = 1'b1;
       F_READ_NEXT: begin
         fwd_seg_request = 1'b1;
         fwd_seg_addr = next_segment;
+      end
+      F_READ_AHEAD: begin
+        fwd_spd_request = 1'b1;
+        fwd_spd_addr = next_segment;
       end
       default: ;
     endcase
@@ -409,148 +478,244 @@ module lmc_planner (
     arith_state = 1'b1;
     arith_op = OP_SUB;
     arith_iterations = 6'd1;
+    arith_high_in = 36'd0;
+    arith_operand_in = 36'd0;
+    arith_low_in = arith_low;
     case (state)
-      F_RAMP_TICKS, F_STEPS: begin
-        // The 24-bit dividend sits one bit down, so the partial remainder starts at zero.
-        arith_op = OP_DIV;
-        arith_iterations = 6'd25;
-      end
-      F_QUOTIENT: begin
-        // The quotient is below 2^40 because ahead never exceeds length * 256, so the
-        // division starts at dividend bit 41 with the bits above it as partial remainder.
-        arith_op = OP_DIV;
-        arith_iterations = 6'd41;
-      end
-      F_LOOKAHEAD, F_PRODUCT, F_RAMP: begin
-        arith_op = OP_MUL;
-        arith_iterations = 6'd32;
-      end
-      F_ROOT: begin
-        arith_op = OP_SQRT;
-        arith_iterations = 6'd25;
+      F_REMAIN: begin
+        arith_high_in = {4'd0, length_safe, 8'd0};
+        arith_operand_in = {4'd0, position};
       end
       F_JUNCTION: begin
         arith_op = OP_SQRT;
         arith_iterations = 6'd24;
+        arith_high_in = {34'd0, v2_end[19:18]};
+        arith_low_in = {v2_end, 30'd0};
       end
-      F_SIZE: arith_op = accel[25] ? OP_SUB : OP_ADD;
-      F_JERK_STEP: arith_op = step_up ? OP_ADD : OP_SUB;
-      F_ACCEL_CAP: arith_op = step_up ? OP_SUB : OP_ADD;
-      F_STEP_SUM, F_CANDIDATE, F_LIMIT_SUM, F_CLAMP_LOW, F_MOVE: arith_op = OP_ADD;
-      F_RAMP_COMPARE: arith_op = error_negative ? OP_ADD : OP_SUB;
-      F_REMAIN, F_AHEAD, F_QUARTER, F_FEED, F_ERROR,
-      F_OVERSHOOT, F_REACH, F_JUNCTION_COMPARE, F_LIMIT_COMPARE, F_LIMIT, F_CLAMP_CHANGE,
-      F_CLAMP_HIGH, F_PASS: ;
+
+      // ramp of the present acceleration
+      F_TICKS: begin
+        // The 28-bit dividend sits one bit down, so the partial remainder starts at zero.
+        arith_op = OP_DIV;
+        arith_iterations = 6'd29;
+        arith_low_in = {1'b0, size, 25'd0};
+        arith_operand_in = {20'd0, jerk};
+      end
+      F_RAMP: begin
+        arith_op = OP_MUL;
+        arith_iterations = 6'd24;
+        arith_low_in = {26'd0, size};
+        arith_operand_in = {6'd0, ticks};
+      end
+
+      // feed tracker
+      F_ERROR: begin
+        arith_high_in = {2'd0, feed, 18'd0};
+        arith_operand_in = {2'd0, speed};
+      end
+      F_HALF: begin
+        arith_high_in = arith_high;
+        arith_operand_in = {{11{accel[25]}}, accel[25:1]};
+      end
+      F_SLACK: begin
+        arith_op = accel[25] ? OP_ADD : OP_SUB;
+        arith_high_in = arith_high;
+        arith_operand_in = {3'd0, ramp};
+      end
+      F_UP: begin
+        arith_op = OP_ADD;
+        arith_high_in = accel_wide;
+        arith_operand_in = {20'd0, jerk};
+      end
+      F_SLACK_UP: begin
+        arith_high_in = slack;
+        if (!accel[25]) begin
+          arith_operand_in = step_wide;
+        end else if (up_nonpositive) begin
+          arith_operand_in = {12'd0, size};
+        end else begin
+          arith_operand_in = {20'd0, jerk};
+        end
+      end
+      F_OFFSET: begin
+        arith_high_in = choice_wide;
+        arith_operand_in = accel_wide;
+      end
+
+      // candidate after this tick
+      F_TICKS_NEXT: begin
+        if (!accel[25]) begin
+          arith_op = OP_ADD;
+          arith_high_in = {6'd0, ticks};
+          arith_operand_in = 36'd16;
+        end else if (up_nonpositive) begin
+          arith_high_in = {6'd0, ticks};
+          arith_operand_in = 36'd16;
+        end else begin
+          arith_high_in = 36'd16;
+          arith_operand_in = {6'd0, ticks};
+        end
+      end
+      F_RAMP_NEXT: begin
+        arith_op = OP_ADD;
+        arith_high_in = {3'd0, ramp};
+        arith_operand_in = step_wide;
+      end
+      F_SPEED_NEXT, F_FINAL: begin
+        arith_op = OP_ADD;
+        arith_high_in = {2'd0, speed};
+        arith_operand_in = choice_wide;
+      end
+      F_PEAK: begin
+        arith_op = OP_ADD;
+        arith_high_in = {2'd0, next_speed};
+        arith_operand_in = {3'd0, ramp};
+      end
+      F_THIRD: begin
+        arith_op = OP_MUL;
+        arith_iterations = 6'd8;
+        arith_low_in = {42'd0, TWO_THIRDS};
+        arith_operand_in = {3'd0, ramp};
+      end
+      F_THIRD_SUM: begin
+        arith_op = OP_ADD;
+        arith_high_in = arith_high;
+        arith_operand_in = {2'd0, next_speed};
+      end
+      F_DISTANCE: begin
+        arith_op = OP_MUL;
+        arith_iterations = 6'd29;
+        arith_low_in = {21'd0, ticks[28:0]};
+        arith_operand_in = arith_high;
+      end
+      F_REST: begin
+        arith_high_in = {4'd0, position};
+        arith_operand_in = {18'd0, next_speed[33:16]};
+      end
+      F_EXCESS: begin
+        arith_high_in = peak_excess;
+        arith_operand_in = {2'd0, limit};
+      end
+
+      // junction limit met after the ramp
+      F_MARGIN_SUM: begin
+        arith_op = OP_ADD;
+        arith_high_in = rest_wide;
+        arith_operand_in = {4'd0, next_length, 8'd0};
+      end
+      F_MARGIN: begin
+        arith_high_in = relaxed ? arith_high : rest_wide;
+        arith_operand_in = {4'd0, distance};
+      end
+      F_STRONG: begin
+        arith_high_in = peak_excess;
+        arith_operand_in = {2'd0, ramp, 1'b0};
+      end
+      F_SPARE: begin
+        arith_op = choice[25] ? OP_ADD : OP_SUB;
+        arith_high_in = rest_wide;
+        arith_operand_in = {4'd0, distance};
+      end
+      F_DIVISOR: begin
+        arith_op = OP_ADD;
+        arith_high_in = peak_excess;
+        arith_operand_in = {1'b0, limit, 1'b0};
+      end
+      F_TIME: begin
+        // The half time is below 2^30 because the divisor is at least 2^22, so the division
+        // starts at dividend bit 29 with the bits above it as partial remainder.
+        arith_op = OP_DIV;
+        arith_iterations = 6'd30;
+        arith_high_in = {13'd0, distance[31:9]};
+        arith_low_in = {1'b0, distance[8:0], 40'd0};
+        arith_operand_in = arith_high;
+      end
+      F_RATE: begin
+        arith_op = OP_MUL;
+        arith_iterations = 6'd16;
+        arith_low_in = {34'd0, jerk};
+        arith_operand_in = {6'd0, ticks};
+      end
+      F_REACH_JERK: begin
+        arith_op = OP_MUL;
+        arith_iterations = 6'd28;
+        arith_low_in = {22'd0, arith_high[11:0], arith_low[31:16]};
+        arith_operand_in = {6'd0, ticks};
+      end
+      F_RAMP_TIME: begin
+        arith_op = OP_DIV;
+        arith_iterations = 6'd29;
+        arith_low_in = {1'b0, accel_limit, 33'd0};
+        arith_operand_in = {20'd0, jerk};
+      end
+      F_TWICE: begin
+        arith_high_in = {5'd0, ticks, 1'b0};
+        arith_operand_in = {8'd0, arith_low[27:0]};
+      end
+      F_REACH_ACCEL: begin
+        arith_op = OP_MUL;
+        arith_iterations = 6'd24;
+        arith_low_in = {26'd0, accel_limit, 8'd0};
+        arith_operand_in = arith_high;
+      end
+      F_FITS: begin
+        arith_high_in = reach;
+        arith_operand_in = peak_excess;
+      end
+
+      // brake
+      F_DOWN: begin
+        arith_high_in = accel_wide;
+        arith_operand_in = {20'd0, jerk};
+      end
+      F_FINAL_HOLD: begin
+        arith_high_in = {2'd0, feed, 18'd0};
+        arith_operand_in = slack;
+      end
+      F_FINAL_MARGIN: begin
+        arith_high_in = arith_high;
+        arith_operand_in = {19'd0, jerk, 1'b0};
+      end
+      F_FLOOR: begin
+        arith_high_in = arith_high;
+        if (!step_raw[26]) begin
+          arith_operand_in = accel_wide;
+        end else if (!accel[25]) begin
+          arith_operand_in = {20'd0, jerk};
+        end else begin
+          arith_op = OP_ADD;
+          arith_operand_in = step_wide;
+        end
+      end
+
+      // final clamp and advance
+      F_REACH, F_PASS: begin
+        arith_high_in = {18'd0, move};
+        arith_operand_in = {4'd0, position};
+      end
+      F_CLAMP: begin
+        arith_high_in = {2'd0, junction_speed};
+        arith_operand_in = {2'd0, next_speed};
+      end
+      F_LIMIT_SUM: begin
+        arith_op = OP_ADD;
+        arith_high_in = {4'd0, position};
+        arith_operand_in = {4'd0, next_length, 8'd0};
+      end
+      F_LIMIT_COMPARE: begin
+        arith_high_in = {18'd0, move};
+        arith_operand_in = peak_excess;
+      end
+      F_LIMIT: begin
+        arith_high_in = peak_excess;
+        arith_operand_in = 36'd1;
+      end
+      F_MOVE: begin
+        arith_op = OP_ADD;
+        arith_high_in = {4'd0, length_safe, 8'd0};
+        arith_operand_in = arith_high;
+      end
       default: arith_state = 1'b0;
-    endcase
-  end
-
-  // operand sources, one select each
-  logic x_length;
-  logic x_position;
-  logic x_work;
-  logic x_dividend;
-  logic x_target;
-  logic x_remainder;
-  logic x_size;
-  logic x_ramp;
-  logic x_accel;
-  logic x_candidate;
-  logic x_move;
-  logic x_next_length;
-  logic x_root_pair;
-  logic x_junction_pair;
-  logic y_position;
-  logic y_jerk;
-  logic y_speed_high;
-  logic y_work;
-  logic y_quarter;
-  logic y_dv2;
-  logic y_length;
-  logic y_feed;
-  logic y_speed;
-  logic y_target;
-  logic y_accel;
-  logic y_candidate;
-  logic y_result;
-  logic y_accel_top;
-  logic y_one;
-
-  assign x_length = state == F_REMAIN || state == F_MOVE;
-  assign x_position = state == F_AHEAD;
-  assign x_work = state == F_QUARTER || state == F_JUNCTION_COMPARE || state == F_LIMIT
-                  || state == F_CLAMP_HIGH || state == F_CLAMP_LOW;
-  assign x_dividend = state == F_QUOTIENT;
-  assign x_target = state == F_FEED || state == F_ERROR || (state == F_OVERSHOOT && !error_negative);
-  assign x_remainder = state == F_STEP_SUM;
-  assign x_size = state == F_RAMP;
-  assign x_ramp = state == F_RAMP_COMPARE;
-  assign x_accel = state == F_JERK_STEP || state == F_ACCEL_CAP || state == F_CANDIDATE;
-  assign x_candidate = (state == F_OVERSHOOT && error_negative) || state == F_CLAMP_CHANGE;
-  assign x_move = state == F_REACH || state == F_LIMIT_COMPARE || state == F_PASS;
-  assign x_next_length = state == F_LIMIT_SUM;
-  assign x_root_pair = state == F_ROOT;
-  assign x_junction_pair = state == F_JUNCTION;
-
-  assign y_position = state == F_REMAIN || state == F_REACH || state == F_LIMIT_SUM || state == F_PASS;
-  assign y_jerk = state == F_RAMP_TICKS || state == F_STEPS || state == F_JERK_STEP;
-  assign y_speed_high = state == F_LOOKAHEAD;
-  assign y_work = state == F_AHEAD || state == F_RAMP_COMPARE || state == F_LIMIT_COMPARE;
-  assign y_quarter = state == F_QUARTER;
-  assign y_dv2 = state == F_PRODUCT;
-  assign y_length = state == F_QUOTIENT;
-  assign y_feed = state == F_FEED;
-  assign y_speed = state == F_ERROR || state == F_CANDIDATE || state == F_CLAMP_CHANGE;
-  assign y_target = state == F_OVERSHOOT && error_negative;
-  assign y_accel = state == F_SIZE;
-  assign y_candidate = state == F_STEP_SUM || (state == F_OVERSHOOT && !error_negative)
-                       || state == F_JUNCTION_COMPARE;
-  assign y_result = state == F_RAMP || state == F_MOVE;
-  assign y_accel_top = (state == F_ACCEL_CAP && cap_at_limit) || state == F_CLAMP_HIGH
-                       || state == F_CLAMP_LOW;
-  assign y_one = state == F_LIMIT;
-
-  assign arith_high_in = ({36{x_length}} & {4'd0, length_safe, 8'd0})
-                         | ({36{x_position}} & {4'd0, position})
-                         | ({36{x_work}} & work)
-                         | ({36{x_dividend}} & {12'd0, arith_high[19:0], arith_low[31:28]})
-                         | ({36{x_target}} & {1'b0, target})
-                         | ({36{x_remainder}} & arith_remainder)
-                         | ({36{x_size}} & {candidate[34:0], 1'b0})
-                         | ({36{x_ramp}} & {1'b0, ramp_total})
-                         | ({36{x_accel}} & accel_wide)
-                         | ({36{x_candidate}} & candidate)
-                         | ({36{x_move}} & {18'd0, move})
-                         | ({36{x_next_length}} & {4'd0, next_length, 8'd0})
-                         | {34'd0, x_junction_pair ? v2_end[19:18] : 2'd0}
-                         | {35'd0, x_root_pair && envelope_high[20]};
-
-  assign arith_operand_in = ({36{y_position}} & {4'd0, position})
-                            | ({36{y_jerk}} & {20'd0, jerk})
-                            | ({36{y_speed_high}} & {18'd0, speed[33:16]})
-                            | ({36{y_work}} & work)
-                            | ({36{y_quarter}} & {6'd0, position[31:2]})
-                            | ({36{y_dv2}} & {16'd0, dv2})
-                            | ({36{y_length}} & {12'd0, length_safe})
-                            | ({36{y_feed}} & {2'd0, feed, 18'd0})
-                            | ({36{y_speed}} & {2'd0, speed})
-                            | ({36{y_target}} & {1'b0, target})
-                            | ({36{y_accel}} & accel_wide)
-                            | ({36{y_candidate}} & candidate)
-                            | ({36{y_result}} & arith_high)
-                            | ({36{y_accel_top}} & {10'd0, accel_top})
-                            | {35'd0, y_one};
-
-  always_comb begin
-    arith_low_in = arith_low;
-    case (state)
-      F_RAMP_TICKS: arith_low_in = {1'b0, accel_limit, 33'd0};
-      F_PRODUCT: arith_low_in = {18'd0, work[31:0]};
-      F_QUOTIENT: arith_low_in = {arith_low[28:0], 21'd0};
-      F_ROOT: arith_low_in = {1'b0, envelope_high, arith_low[19:0], 8'd0};
-      F_STEPS: arith_low_in = {1'b0, arith_high[23:0], 25'd0};
-      F_JUNCTION: arith_low_in = {v2_end, 30'd0};
-      default: ;
     endcase
   end
 
@@ -569,19 +734,34 @@ module lmc_planner (
       speed <= 34'd0;
       accel <= 26'd0;
       length <= 24'd0;
-      dv2 <= 20'd0;
       v2_end <= 20'd0;
       next_length <= 24'd0;
       has_next <= 1'b0;
+      relaxed <= 1'b0;
       accel_limit <= 16'd0;
       jerk <= 16'd0;
       feed <= 16'd0;
-      work <= 36'd0;
-      target <= 35'd0;
-      candidate <= 36'd0;
-      error_negative <= 1'b0;
-      step_up <= 1'b0;
-      cap_at_limit <= 1'b0;
+      junction_root <= 24'd0;
+      capped <= 1'b0;
+      ticks <= 30'd0;
+      ramp <= 33'd0;
+      error_fits <= 1'b0;
+      offset_fits <= 1'b0;
+      offset_positive <= 1'b0;
+      slack <= 36'd0;
+      step_raw <= 27'd0;
+      up_nonpositive <= 1'b0;
+      up <= 26'd0;
+      up_ok <= 1'b0;
+      hold_ok <= 1'b0;
+      holding <= 1'b0;
+      choice <= 26'd0;
+      next_speed <= 34'd0;
+      peak_high <= 1'b0;
+      peak_excess <= 36'd0;
+      distance <= 32'd0;
+      rest <= 33'd0;
+      final_negative <= 1'b0;
       land <= 1'b0;
       clamped <= 1'b0;
       passed <= 1'b0;
@@ -611,6 +791,7 @@ module lmc_planner (
             land <= 1'b0;
             clamped <= 1'b0;
             passed <= 1'b0;
+            holding <= 1'b0;
             if (!parked) begin
               state <= F_READ_SEGMENT;
             end else if (current_planned) begin
@@ -634,7 +815,6 @@ module lmc_planner (
           read_wait <= read_wait - 2'd1;
           if (read_wait == 2'd0) begin
             length <= seg_rd_data[23:0];
-            dv2 <= seg_rd_data[43:24];
             state <= F_READ_SPEED;
           end
         end
@@ -649,6 +829,7 @@ module lmc_planner (
           if (read_wait == 2'd0) begin
             v2_end <= spd_rd_data[19:0];
             has_next <= next_planned;
+            relaxed <= 1'b0;
             state <= next_planned ? F_READ_NEXT : F_REMAIN;
           end
         end
@@ -662,180 +843,352 @@ module lmc_planner (
           read_wait <= read_wait - 2'd1;
           if (read_wait == 2'd0) begin
             next_length <= seg_rd_data[23:0];
+            state <= F_READ_AHEAD;
+          end
+        end
+        F_READ_AHEAD: begin
+          if (fwd_spd_go) begin
+            state <= F_WAIT_AHEAD;
+            read_wait <= 2'd1;
+          end
+        end
+        F_WAIT_AHEAD: begin
+          read_wait <= read_wait - 2'd1;
+          if (read_wait == 2'd0) begin
+            relaxed <= v2_end != 20'd0 && spd_rd_data[19:0] >= v2_end;
             state <= F_REMAIN;
           end
         end
 
-        // CEILING WITH LOOKAHEAD
+        // JUNCTION LIMIT
         F_REMAIN: begin
           if (arith_done) begin
             position <= arith_high[31:0];
-            work <= 36'd0;
-            state <= (jerk == 16'd0) ? F_AHEAD : F_RAMP_TICKS;
-          end
-        end
-        F_RAMP_TICKS: begin
-          if (arith_done) begin
-            state <= F_LOOKAHEAD;
-          end
-        end
-        F_LOOKAHEAD: begin
-          if (arith_done) begin
-            work <= (arith_high != 36'd0) ? 36'h0_FFFF_FFFF : {4'd0, arith_low[31:0]};
-            state <= F_AHEAD;
-          end
-        end
-        F_AHEAD: begin
-          if (arith_done) begin
-            work <= arith_negative ? 36'd0 : arith_high;
-            state <= (v2_end == 20'd0) ? F_QUARTER : F_PRODUCT;
-          end
-        end
-        F_QUARTER: begin
-          if (arith_done) begin
-            if (arith_negative) begin
-              work <= {6'd0, position[31:2]};
-            end
-            state <= F_PRODUCT;
-          end
-        end
-        F_PRODUCT: begin
-          if (arith_done) begin
-            state <= F_QUOTIENT;
-          end
-        end
-        F_QUOTIENT: begin
-          if (arith_done) begin
-            state <= F_ROOT;
-          end
-        end
-        F_ROOT: begin
-          if (arith_done) begin
-            target <= ceiling;
-            state <= F_FEED;
-          end
-        end
-        F_FEED: begin
-          if (arith_done) begin
-            if (!arith_negative) begin
-              target <= {1'b0, feed, 18'd0};
-            end
-            state <= F_ERROR;
-          end
-        end
-
-        // JERK-LIMITED TRACKER
-        F_ERROR: begin
-          if (arith_done) begin
-            error_negative <= arith_negative;
-            work <= {arith_high[34:0], 1'b0};
-            if (accel_off) begin
-              accel <= 26'd0;
-              state <= F_CANDIDATE;
-            end else begin
-              state <= F_SIZE;
-            end
-          end
-        end
-        F_SIZE: begin
-          if (arith_done) begin
-            candidate <= arith_high;
-            state <= F_STEPS;
-          end
-        end
-        F_STEPS: begin
-          if (arith_done) begin
-            state <= F_STEP_SUM;
-          end
-        end
-        F_STEP_SUM: begin
-          if (arith_done) begin
-            state <= F_RAMP;
-          end
-        end
-        F_RAMP: begin
-          if (arith_done) begin
-            state <= F_RAMP_COMPARE;
-          end
-        end
-        F_RAMP_COMPARE: begin
-          // the ramp reaches the error when 2 * (ramp change + |accel|) >= 2 * |error|, and work
-          // holds 2 * error with its sign
-          if (arith_done) begin
-            if (error_negative) begin
-              step_up <= !accel[25] && accel != 26'd0 ? 1'b0 : !arith_negative;
-              cap_at_limit <= !accel[25] && accel != 26'd0 ? 1'b1 : arith_negative;
-            end else begin
-              step_up <= accel[25] ? 1'b1 : arith_negative;
-              cap_at_limit <= accel[25] ? 1'b1 : arith_negative;
-            end
-            state <= F_JERK_STEP;
-          end
-        end
-        F_JERK_STEP: begin
-          if (arith_done) begin
-            accel <= arith_high[25:0];
-            state <= F_ACCEL_CAP;
-          end
-        end
-        F_ACCEL_CAP: begin
-          if (arith_done) begin
-            if (step_up && !arith_negative) begin
-              accel <= cap_at_limit ? accel_top : 26'd0;
-            end
-            if (!step_up && arith_negative) begin
-              accel <= cap_at_limit ? accel_bottom : 26'd0;
-            end
-            state <= F_CANDIDATE;
-          end
-        end
-        F_CANDIDATE: begin
-          if (arith_done) begin
-            candidate <= arith_high;
-            state <= F_OVERSHOOT;
-          end
-        end
-        F_OVERSHOOT: begin
-          if (arith_done) begin
-            if (arith_negative) begin
-              candidate <= {1'b0, target};
-              accel <= 26'd0;
-            end else if (candidate[35]) begin
-              candidate <= 36'd0;
-            end else if (candidate[34]) begin
-              candidate <= {2'd0, {34{1'b1}}};
-            end
-            state <= F_REACH;
-          end
-        end
-
-        // FINAL CLAMP
-        F_REACH: begin
-          if (arith_done) begin
-            if (arith_negative) begin
-              state <= F_MOVE;
-            end else if (!has_next || v2_end == 20'd0) begin
-              land <= 1'b1;
-              passed <= 1'b1;
-              candidate <= {2'd0, position[17:0], 16'd0};
-              accel <= 26'd0;
-              position <= 32'd0;
-              state <= F_ADVANCE;
-            end else begin
+            if (!stop) begin
               state <= F_JUNCTION;
+            end else if (accel_off) begin
+              choice <= 26'd0;
+              state <= F_FINAL;
+            end else begin
+              state <= F_TICKS;
             end
           end
         end
         F_JUNCTION: begin
           if (arith_done) begin
-            work <= {2'd0, arith_root[23:0], 10'd0};
-            state <= F_JUNCTION_COMPARE;
+            junction_root <= arith_root[23:0];
+            capped <= next_length[23:10] == 14'd0 && {next_length[9:0], 14'd0} < arith_root[23:0];
+            if (accel_off) begin
+              choice <= 26'd0;
+              state <= F_FINAL;
+            end else begin
+              state <= F_TICKS;
+            end
           end
         end
-        F_JUNCTION_COMPARE: begin
+
+        // RAMP OF THE PRESENT ACCELERATION
+        F_TICKS: begin
+          // the ramp time is rounded up, so the estimated final speed of a ramp is never far below
+          // the true one
+          if (arith_done) begin
+            ticks <= {2'd0, arith_low[27:0]} + {29'd0, arith_high[35:1] != 35'd0};
+            state <= F_RAMP;
+          end
+        end
+        F_RAMP: begin
+          if (arith_done) begin
+            ramp <= (arith_high[35:14] != 22'd0) ? RAMP_MAX : {arith_high[13:0], arith_low[31:13]};
+            state <= F_ERROR;
+          end
+        end
+
+        // FEED TRACKER
+        F_ERROR: begin
+          if (arith_done) begin
+            // the choice holds the feed error until the candidates are known
+            choice <= arith_high[25:0];
+            error_fits <= result_fits_bound;
+            state <= F_HALF;
+          end
+        end
+        F_HALF: begin
+          if (arith_done) begin
+            state <= F_SLACK;
+          end
+        end
+        F_SLACK: begin
+          if (arith_done) begin
+            slack <= arith_high;
+            hold_ok <= !arith_negative;
+            state <= F_UP;
+          end
+        end
+        F_UP: begin
+          if (arith_done) begin
+            step_raw <= arith_high[26:0];
+            up <= result_above_top ? accel_top : arith_high[25:0];
+            up_nonpositive <= arith_high[26] || result_zero;
+            state <= F_SLACK_UP;
+          end
+        end
+        F_SLACK_UP: begin
+          if (arith_done) begin
+            up_ok <= !arith_negative;
+            offset_fits <= 1'b0;
+            state <= error_fits ? F_OFFSET : F_CHOOSE;
+          end
+        end
+        F_OFFSET: begin
+          if (arith_done) begin
+            offset_fits <= result_fits_jerk;
+            offset_positive <= !arith_negative && !result_zero;
+            state <= F_CHOOSE;
+          end
+        end
+        F_CHOOSE: begin
+          if (up_ok) begin
+            choice <= up;
+            state <= F_TICKS_NEXT;
+          end else if (error_fits && offset_fits && (offset_positive || !hold_ok)) begin
+            ticks <= 30'd0;
+            ramp <= 33'd0;
+            state <= F_SPEED_NEXT;
+          end else if (hold_ok) begin
+            choice <= accel;
+            holding <= 1'b1;
+            state <= F_SPEED_NEXT;
+          end else begin
+            state <= F_DOWN;
+          end
+        end
+
+        // JUNCTION ENVELOPE
+        F_TICKS_NEXT: begin
+          if (arith_done) begin
+            ticks <= arith_high[29:0];
+            state <= F_RAMP_NEXT;
+          end
+        end
+        F_RAMP_NEXT: begin
           if (arith_done) begin
             if (arith_negative) begin
-              candidate <= work;
+              ramp <= 33'd0;
+            end else if (arith_high[35:33] != 3'd0) begin
+              ramp <= RAMP_MAX;
+            end else begin
+              ramp <= arith_high[32:0];
+            end
+            state <= F_SPEED_NEXT;
+          end
+        end
+        F_SPEED_NEXT: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              next_speed <= 34'd0;
+            end else if (arith_high[34]) begin
+              next_speed <= SPEED_MAX;
+            end else begin
+              next_speed <= arith_high[33:0];
+            end
+            state <= F_PEAK;
+          end
+        end
+        F_PEAK: begin
+          if (arith_done) begin
+            peak_excess <= arith_high;
+            peak_high <= arith_high[35:34] != 2'd0;
+            state <= F_THIRD;
+          end
+        end
+        F_THIRD: begin
+          if (arith_done) begin
+            state <= F_THIRD_SUM;
+          end
+        end
+        F_THIRD_SUM: begin
+          if (arith_done) begin
+            state <= F_DISTANCE;
+          end
+        end
+        F_DISTANCE: begin
+          if (arith_done) begin
+            distance <= (arith_high[35:23] != 13'd0) ? {32{1'b1}} : {arith_high[22:0], arith_low[31:23]};
+            state <= F_REST;
+          end
+        end
+        F_REST: begin
+          if (arith_done) begin
+            rest <= arith_high[32:0];
+            state <= F_EXCESS;
+          end
+        end
+        F_EXCESS: begin
+          if (arith_done) begin
+            peak_excess <= arith_high;
+            if (arith_negative || result_zero) begin
+              if (choice[25] || choice == 26'd0) begin
+                state <= holding ? F_FINAL_HOLD : F_FINAL;
+              end else begin
+                state <= relaxed ? F_MARGIN_SUM : F_MARGIN;
+              end
+            end else if (rest[32] || rest == 33'd0) begin
+              state <= F_DOWN;
+            end else begin
+              state <= choice[25] ? F_STRONG : F_SPARE;
+            end
+          end
+        end
+        F_MARGIN_SUM: begin
+          if (arith_done) begin
+            state <= F_MARGIN;
+          end
+        end
+        F_MARGIN: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              state <= F_DOWN;
+            end else begin
+              state <= holding ? F_FINAL_HOLD : F_FINAL;
+            end
+          end
+        end
+        F_STRONG: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              state <= holding ? F_FINAL_HOLD : F_FINAL;
+            end else begin
+              state <= F_SPARE;
+            end
+          end
+        end
+        F_SPARE: begin
+          if (arith_done) begin
+            if (arith_negative || peak_high) begin
+              state <= F_DOWN;
+            end else begin
+              distance <= (arith_high[35:32] != 4'd0) ? {32{1'b1}} : arith_high[31:0];
+              state <= F_DIVISOR;
+            end
+          end
+        end
+        F_DIVISOR: begin
+          if (arith_done) begin
+            state <= F_TIME;
+          end
+        end
+        F_TIME: begin
+          if (arith_done) begin
+            ticks <= arith_low[29:0];
+            state <= F_RATE;
+          end
+        end
+        F_RATE: begin
+          if (arith_done) begin
+            state <= rate_in_jerk_regime ? F_REACH_JERK : F_RAMP_TIME;
+          end
+        end
+        F_REACH_JERK: begin
+          if (arith_done) begin
+            state <= F_FITS;
+          end
+        end
+        F_RAMP_TIME: begin
+          if (arith_done) begin
+            state <= F_TWICE;
+          end
+        end
+        F_TWICE: begin
+          if (arith_done) begin
+            state <= F_REACH_ACCEL;
+          end
+        end
+        F_REACH_ACCEL: begin
+          if (arith_done) begin
+            state <= F_FITS;
+          end
+        end
+        F_FITS: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              state <= F_DOWN;
+            end else begin
+              state <= holding ? F_FINAL_HOLD : F_FINAL;
+            end
+          end
+        end
+
+        // BRAKE, unless the final speed would ramp below zero
+        F_DOWN: begin
+          if (arith_done) begin
+            step_raw <= arith_high[26:0];
+            choice <= result_below_bottom ? accel_bottom : arith_high[25:0];
+            holding <= 1'b0;
+            state <= F_FINAL_HOLD;
+          end
+        end
+        F_FINAL_HOLD: begin
+          if (arith_done) begin
+            state <= F_FINAL_MARGIN;
+          end
+        end
+        F_FINAL_MARGIN: begin
+          // The estimated final speed of a ramp is at most JERK / 8 + 1 above the true one, so a
+          // margin of two JERK keeps the true one above zero.
+          if (arith_done) begin
+            final_negative <= arith_negative;
+            if (holding) begin
+              if (arith_negative) begin
+                choice <= up;
+              end
+              state <= F_FINAL;
+            end else begin
+              state <= F_FLOOR;
+            end
+          end
+        end
+        F_FLOOR: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              choice <= final_negative ? up : accel;
+            end
+            state <= F_FINAL;
+          end
+        end
+
+        // FINAL CLAMP
+        F_FINAL: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              next_speed <= 34'd0;
+            end else if (arith_high[34]) begin
+              next_speed <= SPEED_MAX;
+            end else begin
+              next_speed <= arith_high[33:0];
+            end
+            state <= F_REACH;
+          end
+        end
+        F_REACH: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              state <= F_MOVE;
+            end else if (stop) begin
+              land <= 1'b1;
+              passed <= 1'b1;
+              next_speed <= {position[17:0], 16'd0};
+              choice <= 26'd0;
+              position <= 32'd0;
+              state <= F_ADVANCE;
+            end else begin
+              state <= F_CLAMP;
+            end
+          end
+        end
+        F_CLAMP: begin
+          if (arith_done) begin
+            if (arith_negative) begin
+              next_speed <= junction_speed;
               clamped <= 1'b1;
             end
             state <= F_LIMIT_SUM;
@@ -843,45 +1196,19 @@ module lmc_planner (
         end
         F_LIMIT_SUM: begin
           if (arith_done) begin
-            work <= arith_high;
+            peak_excess <= arith_high;
             state <= F_LIMIT_COMPARE;
           end
         end
         F_LIMIT_COMPARE: begin
           if (arith_done) begin
-            if (!arith_negative) begin
-              state <= F_LIMIT;
-            end else begin
-              state <= clamped ? F_CLAMP_CHANGE : F_PASS;
-            end
+            state <= arith_negative ? F_PASS : F_LIMIT;
           end
         end
         F_LIMIT: begin
           if (arith_done) begin
-            candidate <= {2'd0, arith_high[17:0], 16'd0};
+            next_speed <= {arith_high[17:0], 16'd0};
             clamped <= 1'b1;
-            state <= F_CLAMP_CHANGE;
-          end
-        end
-        F_CLAMP_CHANGE: begin
-          if (arith_done) begin
-            work <= arith_high;
-            state <= F_CLAMP_HIGH;
-          end
-        end
-        F_CLAMP_HIGH: begin
-          if (arith_done) begin
-            if (!arith_negative) begin
-              accel <= accel_top;
-              state <= F_PASS;
-            end else begin
-              state <= F_CLAMP_LOW;
-            end
-          end
-        end
-        F_CLAMP_LOW: begin
-          if (arith_done) begin
-            accel <= arith_negative ? accel_bottom : work[25:0];
             state <= F_PASS;
           end
         end
@@ -905,7 +1232,9 @@ module lmc_planner (
           end
         end
         F_ADVANCE: begin
-          speed <= land ? 34'd0 : candidate[33:0];
+          speed <= land ? 34'd0 : next_speed;
+          // the profile goes on from a cut speed
+          accel <= (land || clamped) ? 26'd0 : choice;
           if (passed) begin
             current <= next_segment;
             ring_retire <= 1'b1;
@@ -945,7 +1274,7 @@ module lmc_planner (
     if (rst_n) begin
       assert (!(spd_rd_en && spd_wr_en && spd_rd_addr == spd_wr_addr));
       assert (!(setpoint_tick && state != F_IDLE));
-      assert (!(arith_start && state == F_QUOTIENT) || arith_high_in[35:1] < {11'd0, length_safe});
+      assert (!(arith_start && state == F_TIME) || arith_high_in[35:1] < arith_operand_in);
     end
   end
 

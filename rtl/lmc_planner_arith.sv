@@ -11,7 +11,6 @@ module lmc_planner_arith (
   output logic        done,
   output logic [35:0] high,
   output logic [49:0] low,
-  output logic [35:0] remainder,
   output logic [24:0] root,
   output logic        negative
 );
@@ -133,7 +132,6 @@ module lmc_planner_arith (
     end
   end
 
-  assign remainder = {1'b0, high[35:1]};
   assign root = ~operand[26:2];
 
 endmodule

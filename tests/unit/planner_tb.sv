@@ -3,8 +3,8 @@
 
 module planner_tb;
 
-  localparam int MAX_COMMANDS = 8192;
-  localparam int MAX_EXPECTED = 4096;
+  localparam int MAX_COMMANDS = 16384;
+  localparam int MAX_EXPECTED = 8192;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -266,6 +266,22 @@ module planner_tb;
     end
   end
 
+  // STEP LENGTH
+  // The forward step must end long before the next tick. The bench reports its longest step.
+  int step_cycles;
+  int longest_step;
+
+  always @(posedge clk) begin
+    if (!rst_n || dut.state == 0) begin
+      step_cycles <= 0;
+    end else begin
+      step_cycles <= step_cycles + 1;
+      if (step_cycles + 1 > longest_step) begin
+        longest_step <= step_cycles + 1;
+      end
+    end
+  end
+
   // STIMULUS
   int next_command;
 
@@ -277,6 +293,7 @@ module planner_tb;
     speed_writes = 0;
     tick_last = 1'b0;
     same_address_meetings = 0;
+    longest_step = 0;
     for (int i = 0; i < 1024; i++) begin
       segment_mem[i] = 64'd0;
       speed_mem[i] = 32'hDEAD_0000 | 32'(i);
@@ -338,6 +355,7 @@ module planner_tb;
           $sformatf("speed writes %0d, expected %0d", speed_writes, expect_writes));
     check(ticks_seen == expected, $sformatf("ticks %0d, expected %0d", ticks_seen, expected));
     check(same_address_meetings == 0, "speed_ram read and write of one address in one cycle");
+    $display("longest forward step %0d cycles", longest_step);
     $display("%s: %0d passed, %0d failed", path, passed, failed);
     $finish;
   end
