@@ -386,7 +386,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("paths", nargs="*", help="path files, by default the profile_*.txt cases")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--random", type=int, default=40, help="number of random paths")
+    parser.add_argument("--random", type=int, default=200, help="number of random paths")
     parser.add_argument("--write-random", type=int, default=0,
                         help="write this many random paths as profile_random_N.txt and stop")
     parser.add_argument("--verbose", action="store_true")

@@ -249,6 +249,7 @@ module planner_profile_tb;
     int          end_segment;
     int          finished_at;
     bit          injected;
+    int          injected_at;
 
     passed = 0;
     failed = 0;
@@ -264,11 +265,11 @@ module planner_profile_tb;
       segment_mem[i] = 64'd0;
       speed_mem[i] = 32'd0;
     end
-    if (!$value$plusargs("case=%s", path)) begin
-      path = "tests/cases/motion/profile_stall_after_clamp.txt";
-    end
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "";
+    end
+    if (!$value$plusargs("case=%s", path)) begin
+      path = "tests/cases/motion/profile_junction_clamp.txt";
     end
     load(path);
     cfg_motion_en = 1'b1;
@@ -303,7 +304,8 @@ module planner_profile_tb;
     stall = 0;
     finished_at = -1;
     injected = 1'b0;
-    for (tick = 0; tick < run_ticks; tick++) begin
+    injected_at = -1;
+    for (tick = 0; tick < run_ticks && (injected_at < 0 || tick < injected_at + 20); tick++) begin
       segment_before = int'(traj_segment);
       parked_before = traj_length == 24'd0;
       setpoint_tick = 1'b1;
@@ -332,6 +334,10 @@ module planner_profile_tb;
         end else begin
           injected = 1'b0;
         end
+      end
+
+      if (injected && injected_at < 0) begin
+        injected_at = tick;
       end
 
       parked = traj_length == 24'd0;
@@ -394,7 +400,7 @@ module planner_profile_tb;
       end
     end
 
-    if (must_finish) begin
+    if (must_finish && fault == "") begin
       check(finished_at >= 0, count_finish, $sformatf("path not finished, segment %0d of %0d",
                                                 traj_segment, end_segment));
     end
