@@ -94,8 +94,8 @@ Second review
    * - S2
      - Junction speeds from 2aL cannot be met by a jerk-limited profile. At 1000 mm/s\ :sup:`2` and 100,000 mm/s\ :sup:`3` the speed allowed before a 1 mm last segment needs 1.22 mm to stop.
      - high
-     - Each segment carries DV2, the squared-speed change achievable under jerk with zero acceleration at both junctions, and the forward pass clamps the speed at every junction to its planned v2.
-     - planner cases ``planner_stop_mid`` and ``planner_config_change`` in ``tests/unit/planner_tb.sv``, and testbench run ``workload``. Not covered is the case of ACCEL or JERK below what the host assumed for DV2 where the profile brakes late and the junction clamp breaks the jerk limit. The specification makes that a rule for the host, and no test can hold the host to it
+     - Each segment carries DV2, the squared-speed change achievable under jerk with zero acceleration at both junctions. The forward pass changes the acceleration by at most JERK per tick and keeps it only while a jerk-limited brake from it still reaches the next junction's limit, which is the planned speed lowered to the next segment's length per tick. The final clamp then acts only where ACCEL or JERK is below the host's limits, or where a segment is shorter in PU than the speed in PU per tick at the start of the segment before it.
+     - planner cases ``planner_legal_paths`` (four random paths with DV2 from FEED under the register ACCEL and JERK), ``planner_junction_approach``, ``planner_short_segments``, ``planner_feed_ramp`` and ``planner_feed_ramp_slow`` in ``tests/unit/planner_tb.sv``. Their generator ``model/make_motion_vectors.py`` stops when the model's speed breaks the JERK, ACCEL or junction rule or stops between junctions, and the testbench holds the RTL to the model at every tick. Not covered is the case of ACCEL or JERK below what the host assumed for DV2, where the clamp cuts the speed. The specification makes that a rule for the host, and no test can hold the host to it
    * - S3
      - The change from shift to capture did not clock all groups on one edge.
      - high
@@ -104,7 +104,7 @@ Second review
    * - S4
      - After the acceleration limit was lowered, an early-stopping backward pass left junction speeds computed from the old limit.
      - medium
-     - DV2 and VLIM2 are per-segment data fixed when the point arrives, so no stored speed depends on a register. ACCEL and JERK below the host's planning limits still brake late, and the junction clamp then cuts the speed, so the host must not lower them under buffered segments.
+     - DV2 and VLIM2 are per-segment data fixed when the point arrives, so no stored speed depends on a register. ACCEL and JERK below the host's planning limits can leave a segment too short for the brake they allow, and the final clamp then cuts the speed, so the host must not lower them under buffered segments.
      - planner case ``planner_config_change`` in ``tests/unit/planner_tb.sv`` (ACCEL and JERK lowered during motion)
    * - S5
      - After a link reset the host cannot tell whether its last point was kept.

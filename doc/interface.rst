@@ -354,8 +354,9 @@ port A read in cycle n, port B write of that address in n+1         the read ret
 forward read and backward-pass step on one junction                 order free, both values keep the forward pass within the limits
 backward pass reaching the executing segment                        it stops at the junction after the one the forward pass has committed to
 segment written while a backward pass runs                          the next pass takes it and starts again from the newest segment
-setpoint tick while the forward pass still computes its step        never happens, a step takes at most about 580 cycles of the 4,000
-                                                                    between ticks (assertion in ``lmc_planner``)
+setpoint tick while the forward pass still computes its step        never happens, a step takes at most 578 cycles of the 4,000 between
+                                                                    ticks, and a cycle more for each refused segment read (assertion in
+                                                                    ``lmc_planner``)
 setpoint tick while the interpolator still computes a set           never happens, a set is valid 108 cycles after its tick (assertion in
                                                                     ``lmc_interpolator``)
 ==================================================================  ==========================================================================

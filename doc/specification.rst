@@ -235,7 +235,7 @@ A bound of the form 2aL is not used, because a jerk-limited profile cannot reach
 For example, at an acceleration limit of 1000 mm/s\ :sup:`2` and a jerk limit of 100,000 mm/s\ :sup:`3`, the speed that 2aL allows before a 1 mm final segment needs 1.22 mm to stop.
 Because both figures are fixed when the point arrives and the backward pass uses no register, a later change of ACCEL, JERK or FEED cannot leave stale junction speeds behind.
 ACCEL and JERK must still be at least the limits that the host used for the DV2 of every buffered segment.
-With lower values the forward pass starts braking late, and the junction clamp then cuts the speed at the junction.
+With lower values a segment can be too short for the brake that the registers allow, and the final clamp of the forward pass then cuts the speed at its junction.
 
 Backward pass
 ~~~~~~~~~~~~~
@@ -261,14 +261,33 @@ Forward pass
 Once per setpoint tick the forward pass advances along the path with a jerk-limited speed.
 It owns the progression (segment and distance into it), retires each segment it leaves behind, and has priority over the backward pass on both memory ports.
 FEED, ACCEL, JERK and MOTION_EN are sampled at the tick.
+MOTION_EN low sets the feed to zero, so the path brakes and holds wherever it stops, and setting it again resumes.
 
-* The target speed is the lower of FEED and the square root of an envelope that runs from the planned speed at the next junction back along the segment's DV2, brought forward by the distance needed to build a full acceleration ramp.
-* The speed tracks the target with the acceleration changing by at most JERK per tick and staying within ACCEL x 256.
-* Every junction is passed with its squared speed at most its planned v2, and at most one junction is passed per tick.
-* A stop junction (v2 = 0, or no next segment) is never passed. The move ends exactly on it at zero speed.
-* MOTION_EN low sets the target to zero, so the path brakes and holds wherever it stops. Setting it again resumes.
+A step chooses the acceleration of the next tick from the present acceleration and the values one JERK above and one JERK below it, each held within ACCEL x 256.
+When FEED is within JERK and ACCEL x 256 of the speed, and within JERK of the speed plus the present acceleration, the acceleration that lands on FEED in this tick is a candidate too.
+The step takes the highest candidate that passes the feed test if it also passes the junction test, and otherwise it brakes with the lowest candidate.
 
-The trajectory for a tick goes to the interpolator in the cycle after the tick, and the next step is then computed by a shared sequential add, multiply, divide and square root unit in at most about 580 cycles (582 in the longest planner unit case).
+* Feed. Ramping the candidate back to zero acceleration, one JERK per tick, must end at or below FEED.
+* Junction. After the move of the tick, a brake must still reach the junction limit with zero acceleration before the end of the segment. The brake ramps the acceleration to zero and then runs an S-curve whose ramps change the acceleration by JERK per tick and whose plateau is at most ACCEL x 256. When the next junction's planned v2 is at least this one's and the ramp to zero stays below the limit, a positive acceleration may end its ramp within the next segment instead. A negative candidate whose move stays short of the junction also passes when its ramp back to zero alone takes the speed below the limit.
+
+When ramping the chosen acceleration back to zero could end the speed below zero, the step takes the present acceleration instead, or the highest candidate when the present one could do the same. The estimate of that final speed keeps a margin of two JERK, which covers its rounding.
+
+The junction limit is the planned speed of the junction at the end of the segment, lowered to the length of the next segment in PU per tick.
+For a stop junction (v2 = 0, or no next segment) it is a quarter PU per tick.
+A stop junction is never passed, and the move ends exactly on it at zero speed.
+Otherwise the final clamp cuts a speed above the junction's planned speed, and a move that would pass a second junction, and the next tick goes on from the cut speed with zero acceleration.
+
+On a path that meets the rule of the segment word (:doc:`interface`, Segment word) the presented speed keeps to the following, with the tick that lands on a stop junction left out.
+
+* It changes by at most ACCEL x 256 per tick, and that change changes by at most JERK per tick.
+* Every junction is passed with the squared speed at most its planned v2, and at most one junction is passed per tick.
+* It is zero only on a stop junction, or where FEED or MOTION_EN brings it to zero.
+
+Because the length of a segment is seen only from the segment before it, the final clamp can still cut the speed where a segment is shorter in PU than the speed in PU per tick at the start of the segment before it.
+It never acts on such a path when no segment is shorter in PU than the highest FEED in PU per tick.
+
+The trajectory for a tick goes to the interpolator in the cycle after the tick, and the next step is then computed by a shared sequential add, multiply, divide and square root unit.
+A step takes at most 578 cycles on its longest path through the states (558 in the longest planner unit case), plus one cycle for each decoder write that delays one of its two segment reads.
 Before the first segment the interpolator is told to hold, and it repeats the previous setpoint set in the cycle after the trajectory.
 The exact integer definition of a step is the reference model ``model/planner.py``.
 
