@@ -448,6 +448,36 @@ def case_legal_paths():
     scenario.save()
 
 
+def case_feed_changes():
+    """A legal path with FEED lowered and raised, a stop by MOTION_EN and ACCEL and JERK raised."""
+    rng = random.Random(31)
+    scenario = Scenario("feed_changes")
+    accel, jerk, feed = 0x1800, 0x0900, 6 << 6
+    scenario.configure("feed", feed)
+    scenario.configure("accel", accel)
+    scenario.configure("jerk", jerk)
+    scenario.configure("motion_en", 1)
+    start_points(scenario)
+    for index in range(8):
+        length = rng.randint(400, 1500)
+        vlim2 = 0 if index == 7 else rng.choice([rng.randint(4, 40), 0xFFFFF])
+        scenario.write(segment_word(length, legal_dv2(length, feed / 64, accel / 65536, jerk / (1 << 24)), vlim2))
+    scenario.run_ticks(150)
+    scenario.configure("feed", 2 << 6)
+    scenario.run_ticks(150)
+    scenario.configure("motion_en", 0)
+    scenario.run_ticks(250)
+    scenario.configure("motion_en", 1)
+    scenario.configure("feed", feed)
+    scenario.configure("accel", 0x3000)
+    scenario.configure("jerk", 0x1200)
+    while scenario.moving() and scenario.ticks < 3000:
+        scenario.tick()
+    scenario.run_ticks(2)
+    scenario.check_profile()
+    scenario.save()
+
+
 def main():
     case_basic()
     case_stop_mid()
@@ -460,6 +490,7 @@ def main():
     case_feed_ramp()
     case_junction_approach()
     case_legal_paths()
+    case_feed_changes()
 
 
 if __name__ == "__main__":
