@@ -175,17 +175,17 @@ class Planner:
         junction = 0
         if stop:
             limit = CREEP_SPEED
-            relaxed = False
+            ahead = None
         else:
             junction = isqrt(v2_end << 28) << 10
             limit = min(junction, next_length << SPEED_FRAC)
-            relaxed = v2_next >= v2_end
+            ahead = v2_next if v2_next < v2_end else True
 
         # CANDIDATES
         if accel == 0 or jerk == 0:
             choice = 0
         else:
-            choice = self.choose(v, a, accel, jerk, feed, remaining, limit, relaxed, next_length)
+            choice = self.choose(v, a, accel, jerk, feed, remaining, limit, ahead, next_length)
 
         # FINAL CLAMP
         candidate = min(max(v + choice, 0), SPEED_MAX)
@@ -234,7 +234,7 @@ class Planner:
         self.run_passes()
         return retired
 
-    def choose(self, v, a, accel, jerk, feed, remaining, limit, relaxed, next_length):
+    def choose(self, v, a, accel, jerk, feed, remaining, limit, ahead, next_length):
         """Acceleration for the next tick, at most JERK away from the present one."""
         # RAMP OF THE PRESENT ACCELERATION
         size = abs(a)
@@ -288,7 +288,7 @@ class Planner:
                 ticks_next = 0
                 ramp_next = 0
             if not self.reachable(v, choice, ticks_next, ramp_next, accel, jerk, remaining,
-                                  limit, relaxed, next_length):
+                                  limit, ahead, next_length):
                 kind = "down"
             elif kind == "hold" and feed - slack_hold - 2 * jerk < 0:
                 choice = up
@@ -310,9 +310,13 @@ class Planner:
             choice = up if final_hold < 0 else a
         return choice
 
-    def reachable(self, v, choice, ticks, ramp, accel, jerk, remaining, limit, relaxed,
+    def reachable(self, v, choice, ticks, ramp, accel, jerk, remaining, limit, ahead,
                   next_length):
-        """Whether the junction limit can still be met after this tick's acceleration."""
+        """Whether the junction limit can still be met after this tick's acceleration.
+
+        ahead is None before a stop junction, True when the next junction is at least as fast,
+        and else the next junction's planned v2.
+        """
         speed = min(max(v + choice, 0), SPEED_MAX)
         peak = speed + ramp
         third = (ramp * TWO_THIRDS) >> 8
@@ -322,7 +326,8 @@ class Planner:
         if excess <= 0:
             if choice <= 0:
                 return True
-            if relaxed:
+            # the ramp may end in the next segment when its peak is within the next junction's speed
+            if ahead is True or (ahead is not None and peak <= isqrt(ahead << 28) << 10):
                 return offset <= rest + (next_length << DIST_FRAC)
             return offset <= rest
         if rest <= 0:

@@ -278,6 +278,9 @@ module lmc_planner (
     F_DISTANCE,
     F_REST,
     F_EXCESS,
+    F_AHEAD_ROOT,
+    F_AHEAD_GAP,
+    F_AHEAD_TEST,
     F_MARGIN_SUM,
     F_MARGIN,
     F_STRONG,
@@ -328,7 +331,8 @@ module lmc_planner (
   logic [19:0] v2_end;
   logic [23:0] next_length;
   logic        has_next;
-  logic        relaxed;                // next junction at least as fast as this one
+  logic [19:0] v2_next;
+  logic        relaxed;                // a positive ramp may end in the next segment
 
   // configuration sampled at the tick
   logic [15:0] accel_limit;
@@ -598,6 +602,20 @@ module lmc_planner (
       end
 
       // junction limit met after the ramp
+      F_AHEAD_ROOT: begin
+        arith_op = OP_SQRT;
+        arith_iterations = 6'd24;
+        arith_high_in = {34'd0, v2_next[19:18]};
+        arith_low_in = {v2_next, 30'd0};
+      end
+      F_AHEAD_GAP: begin
+        arith_high_in = {2'd0, arith_root[23:0], 10'd0};
+        arith_operand_in = {2'd0, limit};
+      end
+      F_AHEAD_TEST: begin
+        arith_high_in = arith_high;
+        arith_operand_in = peak_excess;
+      end
       F_MARGIN_SUM: begin
         arith_op = OP_ADD;
         arith_high_in = rest_wide;
@@ -737,6 +755,7 @@ module lmc_planner (
       v2_end <= 20'd0;
       next_length <= 24'd0;
       has_next <= 1'b0;
+      v2_next <= 20'd0;
       relaxed <= 1'b0;
       accel_limit <= 16'd0;
       jerk <= 16'd0;
@@ -855,6 +874,7 @@ module lmc_planner (
         F_WAIT_AHEAD: begin
           read_wait <= read_wait - 2'd1;
           if (read_wait == 2'd0) begin
+            v2_next <= spd_rd_data[19:0];
             relaxed <= v2_end != 20'd0 && spd_rd_data[19:0] >= v2_end;
             state <= F_REMAIN;
           end
@@ -1029,14 +1049,33 @@ module lmc_planner (
             if (arith_negative || result_zero) begin
               if (choice[25] || choice == 26'd0) begin
                 state <= holding ? F_FINAL_HOLD : F_FINAL;
+              end else if (relaxed) begin
+                state <= F_MARGIN_SUM;
               end else begin
-                state <= relaxed ? F_MARGIN_SUM : F_MARGIN;
+                state <= stop ? F_MARGIN : F_AHEAD_ROOT;
               end
             end else if (rest[32] || rest == 33'd0) begin
               state <= F_DOWN;
             end else begin
               state <= choice[25] ? F_STRONG : F_SPARE;
             end
+          end
+        end
+        // a ramp whose peak stays within the next junction's planned speed may end beyond this one
+        F_AHEAD_ROOT: begin
+          if (arith_done) begin
+            state <= F_AHEAD_GAP;
+          end
+        end
+        F_AHEAD_GAP: begin
+          if (arith_done) begin
+            state <= F_AHEAD_TEST;
+          end
+        end
+        F_AHEAD_TEST: begin
+          if (arith_done) begin
+            relaxed <= !arith_negative;
+            state <= arith_negative ? F_MARGIN : F_MARGIN_SUM;
           end
         end
         F_MARGIN_SUM: begin
