@@ -272,6 +272,10 @@ module planner_profile_tb;
       path = "tests/cases/motion/profile_junction_clamp.txt";
     end
     load(path);
+    if (fault == "unfinished") begin
+      run_ticks = 50;
+      must_finish = 1'b1;
+    end
     cfg_motion_en = 1'b1;
     cfg_feed = 16'(feed);
     cfg_accel = 16'(accel_register);
@@ -400,7 +404,7 @@ module planner_profile_tb;
       end
     end
 
-    if (must_finish && fault == "") begin
+    if (must_finish && (fault == "" || fault == "unfinished")) begin
       check(finished_at >= 0, count_finish, $sformatf("path not finished, segment %0d of %0d",
                                                 traj_segment, end_segment));
     end
@@ -417,6 +421,7 @@ module planner_profile_tb;
         "stall": fault_seen = count_stall != 0;
         "acceleration": fault_seen = count_accel != 0;
         "jerk": fault_seen = count_jerk != 0;
+        "unfinished": fault_seen = count_finish != 0;
         default: $fatal(1, "unknown fault %s", fault);
       endcase
       if (fault_seen) begin
