@@ -204,6 +204,8 @@ def profile_faults(profile):
             faults.append((tick, f"junction passed at {speed / 2**24:.4f} PU/tick above its v2 {junction}"))
         if speed == 0 and not landed and driving:
             faults.append((tick, "stopped with motion enabled"))
+        if speed > 0 and not driving and history is not None and history[0] == 0:
+            faults.append((tick, "started with motion disabled"))
         if landed:
             history = None
             continue

@@ -290,7 +290,7 @@ class Planner:
             if not self.reachable(v, choice, ticks_next, ramp_next, accel, jerk, remaining,
                                   limit, ahead, next_length):
                 kind = "down"
-            elif kind == "hold" and feed - slack_hold - 2 * jerk < 0:
+            elif kind == "hold" and a < 0 and feed - slack_hold - 2 * jerk < 0:
                 choice = up
         if kind != "down":
             return choice
@@ -299,15 +299,15 @@ class Planner:
         # The final speed of a ramp is estimated from a ramp time rounded up, which puts it at most
         # JERK / 8 + 1 above the true one, so two JERK of margin keep the true one above zero.
         choice = max(a - jerk, -accel)
-        if a >= jerk:
-            fall = a
-        elif a >= 0:
+        if choice >= 0:
+            return choice
+        if a >= 0:
             fall = jerk
         else:
             fall = jerk - a
         final_hold = feed - slack_hold - 2 * jerk
         if final_hold - fall < 0:
-            choice = up if final_hold < 0 else a
+            choice = up if a < 0 and final_hold < 0 else a
         return choice
 
     def reachable(self, v, choice, ticks, ramp, accel, jerk, remaining, limit, ahead,

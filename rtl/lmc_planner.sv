@@ -696,9 +696,7 @@ module lmc_planner (
       end
       F_FLOOR: begin
         arith_high_in = arith_high;
-        if (!step_raw[26]) begin
-          arith_operand_in = accel_wide;
-        end else if (!accel[25]) begin
+        if (!accel[25]) begin
           arith_operand_in = {20'd0, jerk};
         end else begin
           arith_op = OP_ADD;
@@ -1048,7 +1046,7 @@ module lmc_planner (
             peak_excess <= arith_high;
             if (arith_negative || result_zero) begin
               if (choice[25] || choice == 26'd0) begin
-                state <= holding ? F_FINAL_HOLD : F_FINAL;
+                state <= (holding && accel[25]) ? F_FINAL_HOLD : F_FINAL;
               end else if (relaxed) begin
                 state <= F_MARGIN_SUM;
               end else begin
@@ -1088,14 +1086,14 @@ module lmc_planner (
             if (arith_negative) begin
               state <= F_DOWN;
             end else begin
-              state <= holding ? F_FINAL_HOLD : F_FINAL;
+              state <= (holding && accel[25]) ? F_FINAL_HOLD : F_FINAL;
             end
           end
         end
         F_STRONG: begin
           if (arith_done) begin
             if (arith_negative) begin
-              state <= holding ? F_FINAL_HOLD : F_FINAL;
+              state <= (holding && accel[25]) ? F_FINAL_HOLD : F_FINAL;
             end else begin
               state <= F_SPARE;
             end
@@ -1152,18 +1150,18 @@ module lmc_planner (
             if (arith_negative) begin
               state <= F_DOWN;
             end else begin
-              state <= holding ? F_FINAL_HOLD : F_FINAL;
+              state <= (holding && accel[25]) ? F_FINAL_HOLD : F_FINAL;
             end
           end
         end
 
-        // BRAKE, unless the final speed would ramp below zero
+        // BRAKE, unless a negative acceleration could ramp the final speed below zero
         F_DOWN: begin
           if (arith_done) begin
             step_raw <= arith_high[26:0];
             choice <= result_below_bottom ? accel_bottom : arith_high[25:0];
             holding <= 1'b0;
-            state <= F_FINAL_HOLD;
+            state <= arith_high[26] ? F_FINAL_HOLD : F_FINAL;
           end
         end
         F_FINAL_HOLD: begin
@@ -1189,7 +1187,7 @@ module lmc_planner (
         F_FLOOR: begin
           if (arith_done) begin
             if (arith_negative) begin
-              choice <= final_negative ? up : accel;
+              choice <= (accel[25] && final_negative) ? up : accel;
             end
             state <= F_FINAL;
           end
