@@ -270,7 +270,7 @@ The step takes the highest candidate that passes the feed test if it also passes
 * Feed. Ramping the candidate back to zero acceleration, one JERK per tick, must end at or below FEED. After FEED is lowered under the speed that the present ramp still reaches, no candidate passes, so the speed rises above the new FEED before it comes back down to it.
 * Junction. After the move of the tick, a brake must still reach the junction limit with zero acceleration before the end of the segment. The brake ramps the acceleration to zero and then runs an S-curve whose ramps change the acceleration by JERK per tick and whose plateau is at most ACCEL x 256. When the speed at the end of the ramp to zero stays within both the junction limit and the next junction's planned speed, a positive acceleration may end its ramp within the next segment instead. A negative candidate whose move stays short of the junction also passes when its ramp back to zero alone takes the speed below the limit.
 
-When ramping the chosen acceleration back to zero could end the speed below zero, the step takes the present acceleration instead, or the highest candidate when the present one could do the same. The estimate of that final speed keeps a margin of two JERK, which covers its rounding.
+When the chosen acceleration is negative and ramping it back to zero could end the speed below zero, the step takes the present acceleration instead, or the highest candidate when the present one is negative and could do the same. The estimate of that final speed keeps a margin of two JERK, which covers its rounding.
 
 The junction limit is the planned speed of the junction at the end of the segment, lowered to the length of the next segment in PU per tick.
 For a stop junction (v2 = 0, or no next segment) it is a quarter PU per tick.
