@@ -5,8 +5,8 @@ setpoint tick runs one forward step. The RTL gives the same results as long as a
 still running when the forward step reads its junction (the testbench keeps them apart, except
 in the case where the two meet on purpose in one cycle).
 
-A junction is an exact stop when its segment word has VLIM2 = 0. The planner never sees the
-point flags. The assertions in the forward step hold the value ranges that the RTL datapath widths
+A junction is an exact stop when its planned v2 is 0, which VLIM2 = 0 or a next segment of length
+0 gives. The planner never sees the point flags. The assertions in the forward step hold the value ranges that the RTL datapath widths
 rely on.
 """
 
@@ -18,6 +18,8 @@ DIST_FRAC = 8            # internal distance s is Q24.8
 SPEED_TO_MOVE = SPEED_FRAC - DIST_FRAC
 SPEED_TO_TRAJ = SPEED_FRAC - 6
 SPEED_MAX = (1 << 34) - 1
+V2_MAX = (1 << 20) - 1
+PASSING_LENGTH = 1 << 10  # from this length up a segment limits no 20-bit v2
 RAMP_MAX = (1 << 33) - 1
 DISTANCE_MAX = (1 << 32) - 1
 TICK_FRAC = 4            # ramp and braking times carry four fraction bits
@@ -47,6 +49,11 @@ def split_segment(word):
     dv2 = (word >> 24) & 0xFFFFF
     vlim2 = (word >> 44) & 0xFFFFF
     return length, dv2, vlim2
+
+
+def passing_limit(length):
+    """Largest v2 that passes at most one junction per tick in a segment of this length."""
+    return length * length if length < PASSING_LENGTH else V2_MAX
 
 
 def ring_distance(newer, older):
@@ -106,12 +113,12 @@ class Planner:
         settled_distance = RING if settled is None else ring_distance(newest, settled)
         boundary_distance = ring_distance(newest, self.k)
         previous = 0
-        dv2_next = split_segment(self.segment[newest])[1]
+        length_next, dv2_next, _ = split_segment(self.segment[newest])
         junction = (newest - 1) & MASK
         distance = 1
         while distance <= boundary_distance:
-            _, dv2, vlim2 = split_segment(self.segment[junction])
-            value = min(vlim2, previous + dv2_next)
+            length, dv2, vlim2 = split_segment(self.segment[junction])
+            value = min(vlim2, previous + dv2_next, passing_limit(length_next))
             processed += 1
             if distance >= settled_distance and value == self.speed[junction]:
                 early = True
@@ -119,6 +126,7 @@ class Planner:
             self.speed[junction] = value
             writes += 1
             previous = value
+            length_next = length
             dv2_next = dv2
             junction = (junction - 1) & MASK
             distance += 1

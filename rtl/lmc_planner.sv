@@ -119,6 +119,7 @@ module lmc_planner (
   logic [10:0] tag_distance [2];
   logic [19:0] previous;
   logic [19:0] dv2_next;
+  logic [23:0] length_next;
   logic        bwd_start;
 
   assign boundary_distance = {1'b0, plan_newest - current};
@@ -142,6 +143,12 @@ module lmc_planner (
   logic [20:0] carry_formed;
   logic        stored_is_candidate;
   logic        stored_is_limit;
+  logic [19:0] passing_v2;
+  logic        passing_limits;
+  logic        passing_below_candidate;
+  logic        passing_below_vlim2;
+  logic        use_passing;
+  logic        stored_is_passing;
   logic        data_here;
   logic        data_is_head;
   logic        trusted;
@@ -160,14 +167,24 @@ module lmc_planner (
   assign candidate_v2 = previous + dv2_next;
   assign excess = {2'b00, previous} + {2'b00, dv2_next} - {2'b00, data_vlim2};
   assign below_limit = excess[21];
-  assign new_v2 = below_limit ? candidate_v2 : data_vlim2;
+
+  // One junction per tick: a junction is passed no faster than the length of the segment after
+  // it per tick. The square comes from registers, so it runs beside the read of the next word.
+  assign passing_limits = length_next[23:10] == 14'd0;
+  assign passing_v2 = length_next[9:0] * length_next[9:0];
+  assign passing_below_candidate = {1'b0, passing_v2} < {1'b0, previous} + {1'b0, dv2_next};
+  assign passing_below_vlim2 = passing_v2 < data_vlim2;
+  assign use_passing = passing_limits && passing_below_candidate && passing_below_vlim2;
+  assign new_v2 = use_passing ? passing_v2 : below_limit ? candidate_v2 : data_vlim2;
 
   assign carry_needed = {1'b0, previous} ^ {1'b0, dv2_next} ^ stored[20:0];
   assign carry_formed = {(previous & dv2_next) | ((previous ^ dv2_next) & ~stored[19:0]), 1'b0};
   assign stored_is_candidate = carry_needed == carry_formed;
   assign stored_is_limit = stored[20:0] == {1'b0, data_vlim2};
   assign trusted = tag_trusted[1] && spd_rd_valid && stored[31:21] == 11'd0;
-  assign unchanged = trusted && (below_limit ? stored_is_candidate : stored_is_limit);
+  assign stored_is_passing = stored[20:0] == {1'b0, passing_v2};
+  assign unchanged = trusted && (use_passing ? stored_is_passing
+                                 : below_limit ? stored_is_candidate : stored_is_limit);
 
   assign behind = tag_distance[1] > boundary_distance;
   assign at_boundary = tag_distance[1] == boundary_distance;
@@ -192,6 +209,7 @@ module lmc_planner (
       tag_distance[1] <= 11'd0;
       previous <= 20'd0;
       dv2_next <= 20'd0;
+      length_next <= 24'd0;
       spd_wr_en <= 1'b0;
       spd_wr_addr <= 10'd0;
       spd_wr_data <= 32'd0;
@@ -233,9 +251,11 @@ module lmc_planner (
       if (data_here) begin
         if (data_is_head) begin
           dv2_next <= data_dv2;
+          length_next <= seg_rd_data[23:0];
         end else if (!behind && !unchanged) begin
           previous <= new_v2;
           dv2_next <= data_dv2;
+          length_next <= seg_rd_data[23:0];
           spd_wr_en <= 1'b1;
           spd_wr_addr <= spd_wr_addr - 10'd1;
         end

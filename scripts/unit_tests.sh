@@ -24,7 +24,7 @@ declare -A runs=(
   [interpolator_accuracy_tb]="+case=tests/cases/motion/interpolator_accuracy.txt +fault=late"
   [planner_profile_tb]="$(ls tests/cases/motion/profile_*.txt | sed 's/^/+case=/' | tr '\n' ' ')
     +fault=junction_speed +fault=two_junctions +fault=stop_on_free_junction +fault=stall
-    +fault=acceleration +fault=jerk +fault=cut_before_long_segment +fault=unfinished"
+    +fault=acceleration +fault=jerk +fault=unfinished"
   [servo_lane_tb]="+seed=1"
   [capture_pwm_tb]="+seed=1"
 )

@@ -195,7 +195,6 @@ class Findings:
         self.counts = {}
         self.first = {}
         self.worst = {}
-        self.cuts = []
 
     def add(self, kind, tick, size, detail):
         self.counts[kind] = self.counts.get(kind, 0) + 1
@@ -222,7 +221,6 @@ def run_path(path, planner_class=Planner):
     findings = Findings()
     speed = 0
     accel = 0
-    entry_speed = 0
     stall = 0
     longest_stall = 0
     finished_at = None
@@ -238,7 +236,6 @@ def run_path(path, planner_class=Planner):
         if was_parked:
             speed = 0
             accel = 0
-            entry_speed = 0
 
         advanced = (planner.k - segment) & MASK
         new_speed = planner.v
@@ -263,21 +260,11 @@ def run_path(path, planner_class=Planner):
                              f"planned v2 {planned} ({math.sqrt(planned):.4f} PU/tick)")
 
         # acceleration and jerk
-        # The final clamp may cut the speed on entering a segment that is shorter in PU than the
-        # speed at the start of the segment before it, and the profile goes on from the cut speed
-        # with zero acceleration. Such a cut is listed and not held to ACCEL and JERK.
-        new_accel = new_speed - speed
-        short_ahead = (advanced == 1 and not landed and not planner.parked
-                       and entry_speed > lengths[planner.k] << 24)
-        broken = abs(new_accel) > accel_limit or abs(new_accel - accel) > jerk_limit
         if landed and planner.speed[segment] == 0:
             speed = 0
             accel = 0
-        elif short_ahead and broken:
-            findings.cuts.append((tick, segment, abs(new_accel - accel) / jerk_limit))
-            speed = new_speed
-            accel = 0
         else:
+            new_accel = new_speed - speed
             if abs(new_accel) > accel_limit:
                 findings.add("acceleration above ACCEL", tick, abs(new_accel) / accel_limit,
                              f"a = {new_accel / SPEED_ONE:.5f} PU/tick^2, "
@@ -288,8 +275,6 @@ def run_path(path, planner_class=Planner):
                              f"a from {accel} to {new_accel}, {abs(change) / jerk_limit:.2f} x JERK")
             speed = new_speed
             accel = new_accel
-        if advanced == 1:
-            entry_speed = 0 if landed else new_speed
 
         # stall ahead of a junction that can be passed
         if (not planner.parked and not landed and new_speed == 0
@@ -310,17 +295,12 @@ def run_path(path, planner_class=Planner):
 
 def report(path, findings, finished_at, longest_stall, verbose):
     ended = f"ends at tick {finished_at}" if finished_at is not None else "open end"
-    cuts = ""
-    if findings.cuts:
-        tick, junction, size = findings.cuts[0]
-        cuts = (f", {len(findings.cuts)} cut entering a short segment (first at tick {tick} "
-                f"past junction {junction}, {size:.0f} x JERK)")
     if not findings.counts:
-        if verbose or cuts:
-            print(f"  ok    {path['name']}: {len(path['segments'])} segments, {ended}{cuts}")
+        if verbose:
+            print(f"  ok    {path['name']}: {len(path['segments'])} segments, {ended}")
         return True
     print(f"  FAIL  {path['name']}: ACCEL {path['accel']:#06x} JERK {path['jerk']:#06x} "
-          f"FEED {path['feed']}, {len(path['segments'])} segments, {ended}{cuts}")
+          f"FEED {path['feed']}, {len(path['segments'])} segments, {ended}")
     for kind, count in findings.counts.items():
         tick, detail = findings.first[kind]
         size, worst_tick = findings.worst[kind]
@@ -343,7 +323,6 @@ FAULTS = {
     "stall": "stall before a junction with v2 > 0",
     "acceleration": "acceleration above ACCEL",
     "jerk": "jerk above JERK",
-    "cut_before_long_segment": "jerk above JERK",
 }
 
 
@@ -373,9 +352,6 @@ def faulty_planner(fault):
                 self.v += 2 * (self.accel << 8)
             elif fault == "jerk" and not passed and self.v > 0:
                 self.v += 2 * self.jerk
-            elif (fault == "cut_before_long_segment" and passed
-                  and self.v < (self.segment[self.k] & 0xFFFFFF) << 24):
-                self.v //= 2
             else:
                 return retired
             self.injected = True

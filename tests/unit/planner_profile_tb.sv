@@ -196,7 +196,6 @@ module planner_profile_tb;
   int count_stop;
   int count_stall;
   int count_finish;
-  int count_cut;
   int longest_stall;
   bit fault_seen;
 
@@ -235,9 +234,6 @@ module planner_profile_tb;
   initial begin
     longint      speed;
     longint      speed_before;
-    longint      entry_speed;
-    bit          short_ahead;
-    bit          broken;
     longint      accel;
     longint      accel_before;
     longint      accel_limit;
@@ -264,7 +260,6 @@ module planner_profile_tb;
     count_stop = 0;
     count_stall = 0;
     count_finish = 0;
-    count_cut = 0;
     longest_stall = 0;
     for (int i = 0; i < 1024; i++) begin
       segment_mem[i] = 64'd0;
@@ -309,7 +304,6 @@ module planner_profile_tb;
     // ticks
     speed_before = 0;
     accel_before = 0;
-    entry_speed = 0;
     accel_limit = longint'(accel_register) << 8;
     stall = 0;
     finished_at = -1;
@@ -332,13 +326,6 @@ module planner_profile_tb;
           case (fault)
             "two_junctions": dut.position = {traj_length + 24'd1, 8'd0};
             "stop_on_free_junction": dut.speed = 0;
-            "cut_before_long_segment": begin
-              if ({10'd0, dut.speed} < {traj_length, 24'd0}) begin
-                dut.speed = dut.speed >> 1;
-              end else begin
-                injected = 1'b0;
-              end
-            end
             default: injected = 1'b0;
           endcase
         end else if (speed_mem[traj_segment] != 0) begin
@@ -368,7 +355,6 @@ module planner_profile_tb;
       if (parked_before) begin
         speed_before = 0;
         accel_before = 0;
-        entry_speed = 0;
       end
       speed = longint'(dut.speed);
       advanced = (int'(traj_segment) - segment_before + 1024) % 1024;
@@ -391,26 +377,13 @@ module planner_profile_tb;
                         segment_before, speed, speed_mem[segment_before]));
       end
 
-      // acceleration and jerk
-      // The tick that lands on a stop junction is left out. So is a cut on entering a segment
-      // that is shorter in PU than the speed at the start of the segment before it, which is
-      // counted, and the profile goes on from the cut speed with zero acceleration.
-      accel = speed - speed_before;
-      change = accel - accel_before;
-      short_ahead = advanced == 1 && !landed && !parked
-                    && entry_speed > (longint'(traj_length) << 24);
-      broken = accel > accel_limit || -accel > accel_limit || change > longint'(jerk_register)
-               || -change > longint'(jerk_register);
+      // acceleration and jerk, except on the tick that lands on a stop junction
       if (landed && speed_mem[segment_before] == 0) begin
         speed_before = 0;
         accel_before = 0;
-      end else if (short_ahead && broken) begin
-        count_cut = count_cut + 1;
-        $display("cut tick %0d: entering segment %0d of %0d PU at %0d (2^-24 PU/tick)", tick,
-                 traj_segment, traj_length, speed);
-        speed_before = speed;
-        accel_before = 0;
       end else begin
+        accel = speed - speed_before;
+        change = accel - accel_before;
         check(accel <= accel_limit && -accel <= accel_limit, count_accel,
               $sformatf("acceleration %0d above ACCEL x 256 = %0d", accel, accel_limit));
         check(change <= longint'(jerk_register) && -change <= longint'(jerk_register), count_jerk,
@@ -418,9 +391,6 @@ module planner_profile_tb;
                         jerk_register));
         speed_before = speed;
         accel_before = accel;
-      end
-      if (advanced == 1) begin
-        entry_speed = landed ? 0 : speed;
       end
 
       // no stop ahead of a junction that can be passed
@@ -438,9 +408,9 @@ module planner_profile_tb;
       check(finished_at >= 0, count_finish, $sformatf("path not finished, segment %0d of %0d",
                                                 traj_segment, end_segment));
     end
-    $display("%s: jerk %0d, acceleration %0d, junction speed %0d, two junctions %0d, stop on a free junction %0d, stall %0d ticks (longest %0d), cuts entering a short segment %0d",
+    $display("%s: jerk %0d, acceleration %0d, junction speed %0d, two junctions %0d, stop on a free junction %0d, stall %0d ticks (longest %0d)",
              path, count_jerk, count_accel, count_junction, count_double, count_stop,
-             count_stall, longest_stall, count_cut);
+             count_stall, longest_stall);
     if (fault == "") begin
       $display("%s: %0d passed, %0d failed", path, passed, failed);
     end else begin
@@ -451,7 +421,6 @@ module planner_profile_tb;
         "stall": fault_seen = count_stall != 0;
         "acceleration": fault_seen = count_accel != 0;
         "jerk": fault_seen = count_jerk != 0;
-        "cut_before_long_segment": fault_seen = count_jerk != 0;
         "unfinished": fault_seen = count_finish != 0;
         default: $fatal(1, "unknown fault %s", fault);
       endcase
