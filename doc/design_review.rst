@@ -94,8 +94,8 @@ Second review
    * - S2
      - Junction speeds from 2aL cannot be met by a jerk-limited profile. At 1000 mm/s\ :sup:`2` and 100,000 mm/s\ :sup:`3` the speed allowed before a 1 mm last segment needs 1.22 mm to stop.
      - high
-     - Each segment carries DV2, the squared-speed change achievable under jerk with zero acceleration at both junctions. The forward pass changes the acceleration by at most JERK per tick and keeps it only while a jerk-limited brake from it still reaches the next junction's limit, which is the planned speed lowered to the next segment's length per tick. The final clamp then acts only where ACCEL or JERK is below the host's limits, or where a segment is shorter in PU than the speed in PU per tick at the start of the segment before it.
-     - planner cases ``planner_legal_paths`` (four random paths with DV2 from FEED under the register ACCEL and JERK), ``planner_junction_approach``, ``planner_short_segments``, ``planner_feed_ramp``, ``planner_feed_ramp_slow`` and ``planner_feed_changes`` (FEED lowered and raised, a stop by MOTION_EN, ACCEL and JERK raised) in ``tests/unit/planner_tb.sv``. Their generator ``model/make_motion_vectors.py`` stops when the model's speed breaks the JERK, ACCEL or junction rule or stops between junctions, and the testbench holds the RTL to the model at every tick. Not covered is the case of ACCEL or JERK below what the host assumed for DV2, where the clamp cuts the speed. The specification makes that a rule for the host, and no test can hold the host to it
+     - Each segment carries DV2, the squared-speed change achievable under jerk with zero acceleration at both junctions. The forward pass changes the acceleration by at most JERK per tick and keeps it only while a jerk-limited brake from it still reaches the next junction's limit, which is the planned speed lowered to the next segment's length per tick. The backward pass holds every planned v2 to the square of the next segment's length, so a short segment further ahead is braked for too. The final clamp then acts only where ACCEL or JERK is below the host's limits.
+     - planner cases ``planner_legal_paths`` (four random paths with DV2 from FEED under the register ACCEL and JERK), ``planner_junction_approach``, ``planner_short_segments``, ``planner_feed_ramp``, ``planner_feed_ramp_slow`` and ``planner_feed_changes`` (FEED lowered and raised, a stop by MOTION_EN, ACCEL and JERK raised) in ``tests/unit/planner_tb.sv``. Their generator ``model/make_motion_vectors.py`` stops when the model's speed breaks the JERK, ACCEL or junction rule or stops between junctions, and the testbench holds the RTL to the model at every tick. ``tests/unit/planner_profile.py`` checks the jerk, acceleration, junction and no-stall rules at every tick of the model on ten path files (among them the stall after a clamp, the end of a ramp at FEED, a junction clamp on a legal path and two short segments ahead) and 200 seeded legal paths, and ``tests/unit/planner_profile_tb.sv`` checks the same rules on the RTL for the ten path files. Both fail on the forward pass of release 1.0.2. Not covered is the case of ACCEL or JERK below what the host assumed for DV2, where the clamp cuts the speed. The specification makes that a rule for the host, and no test can hold the host to it
    * - S3
      - The change from shift to capture did not clock all groups on one edge.
      - high

@@ -244,16 +244,18 @@ A new segment is seen when the fourth and every later point after ``rst_n`` is w
 One pass runs at a time.
 It starts from the newest segment n, sets v2[n] = 0 because the path must be able to stop at its newest junction, and then steps back one junction per cycle while the segment port and ``speed_ram`` port A are free:
 
-    v2[i] = min(VLIM2[i], v2[i+1] + DV2[i+1])
+    v2[i] = min(VLIM2[i], v2[i+1] + DV2[i+1], L[i+1]^2)
 
-The loop is one add, one compare and one select in a cycle, with the operands fetched ahead in a pipeline.
+The last term keeps to one junction per tick, since a junction passed at no more than L[i+1] PU per tick leaves the next junction for a later tick.
+It applies only where L[i+1] is below 1,024 PU, because from there up its square is above every 20-bit v2.
+The square comes from the length register of the step before, so the loop is one add, two compares and one select in a cycle, with the operands fetched ahead in a pipeline.
 Segments that arrive during a pass are taken by the next pass, which again starts from the newest.
 A pass stops at the first of two points.
 
 * A value comes out equal to the stored one, at or below the newest junction of the previous pass. Junctions above it still hold values from the previous lap of the ring.
 * The junction after the one the forward pass has committed to, which is the start junction of the executing segment, has been written.
 
-An exact stop is a junction with VLIM2 = 0, because the planner reads only the segment word.
+An exact stop is a junction whose planned v2 is 0, which VLIM2 = 0 or a next segment of length 0 gives, because the planner reads only the segment word.
 
 Forward pass
 ~~~~~~~~~~~~
@@ -283,8 +285,7 @@ On a path that meets the rule of the segment word (:doc:`interface`, Segment wor
 * Every junction is passed with the squared speed at most its planned v2, and at most one junction is passed per tick.
 * It is zero only on a stop junction, or where FEED or MOTION_EN brings it to zero.
 
-Because the length of a segment is seen only from the segment before it, the final clamp can still cut the speed where a segment is shorter in PU than the speed in PU per tick at the start of the segment before it.
-It never acts on such a path when no segment is shorter in PU than the highest FEED in PU per tick.
+Because the planned v2 already keeps to one junction per tick, the final clamp is left for paths that break the rule of the segment word and for ACCEL or JERK below the limits that the host used.
 
 The trajectory for a tick goes to the interpolator in the cycle after the tick, and the next step is then computed by a shared sequential add, multiply, divide and square root unit.
 A step takes at most 578 cycles on its longest path through the states (558 in the longest planner unit case), plus one cycle for each decoder write that delays one of its two segment reads.
