@@ -89,8 +89,8 @@ Second review
    * - S1
      - ``host_rst_n`` asserted close to a ``core_clk`` edge clears core-side registers asynchronously, which can corrupt core registers and an SRAM write that the decoder is feeding.
      - high
-     - The request is synchronized into ``core_clk`` and every core-side effect is synchronous. Host writes are blocked at once, and ``host_ready`` stays low until both sides finish.
-     - testbench run ``resets`` at seeds 2 and 8, the link reset 0 to 7 core cycles after the last byte of a point, from a random start state. ``tests/unit/host_link_tb.sv`` at seeds 1 to 3 (every byte position, host clock drifting against the core clock). Sign-off ``crossings`` finds ``host_rst_n`` only at its own synchronizer
+     - The request is synchronized into ``core_clk`` and every core-side effect is synchronous. On the host side the pad clears only the link reset stages and ``host_ready`` at once, and every other host-side effect follows a ``host_clk`` edge (row R3). Host writes are blocked at once, and ``host_ready`` stays low until both sides finish.
+     - testbench run ``resets`` at seeds 2 and 8, the link reset 0 to 7 core cycles after the last byte of a point, from a random start state. ``tests/unit/host_link_tb.sv`` at seeds 1 to 3 (every byte position, host clock drifting against the core clock). ``make check-reset-domains`` checks the RTL structure on both sides of the link (row R3)
    * - S2
      - Junction speeds from 2aL cannot be met by a jerk-limited profile. At 1000 mm/s\ :sup:`2` and 100,000 mm/s\ :sup:`3` the speed allowed before a 1 mm last segment needs 1.22 mm to stop.
      - high
