@@ -38,13 +38,13 @@ module lmc_core (
   localparam int DIVIDER_GROUP = 3;              // interpolator divider
   localparam int HOST_GROUP = 3;
   localparam int DECODER_GROUP = 3;
-  localparam int CONFIG_GROUP = 3;
+  localparam int CONFIG_GROUP = 1;
   localparam int PLANNER_GROUP = 3;
 
   // The servo configuration words make the fine adjustment. They are numbered 8 * axis + word,
   // the first ones go to group 3, the next to group 2 and then group 1, and the rest stay on group 0.
-  localparam int CONFIG_WORDS_GROUP3 = 6;
-  localparam int CONFIG_WORDS_GROUP2 = 2;
+  localparam int CONFIG_WORDS_GROUP3 = 1;
+  localparam int CONFIG_WORDS_GROUP2 = 4;
   localparam int CONFIG_WORDS_GROUP1 = 1;
 
   function automatic int config_word_group(input int number);
