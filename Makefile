@@ -203,7 +203,8 @@ signoff:
 	BUILD=$(BUILD) scripts/signoff.sh
 
 # WORKLOAD (B) SHIFT PATTERN
-# The heaviest-ranked candidate at the longest scan chain (1,240 flops, doc/pinout.rst).
+# The heaviest-ranked candidate at 1,240 rounds, the length of the locked pattern and the longest
+# chain of release 1.0.2. The chains of release 1.1 are up to 1,279 flops (doc/pinout.rst).
 .PHONY: shift-pattern
 shift-pattern:
 	python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1240 \

@@ -39,7 +39,8 @@ drivers draw from the ring.
 The IR budget is the specification's. It allows a static drop of at most 2% on each core rail at
 1.25 times the power of each of two workloads, (a) a full-buffer backward pass with the
 interpolator and every lane running and (b) scan shift of the heaviest-ranked pattern with random
-fill. Static drop scales with current, so sign-off holds the drop at the workload's own power to
+fill. That pattern is ``toggle_01``, which shifts 0xaa and 0x55 in turn into the eight chains, so
+every chain's scan-in changes at every shift (``tests/cases/shift_pattern.hex``). Static drop scales with current, so sign-off holds the drop at the workload's own power to
 1.6%, as derived in :doc:`specification`. The chip is one level, so the whole budget belongs to it,
 from the bond pads inwards. A package or board that adds its own drop must be budgeted on top of
 it. The I/O supplies are not analysed.

@@ -122,27 +122,27 @@ median x, the west half into chain 2g and the east half into chain 2g + 1, and s
 north to south in strips. The output registers of ``pwm[0]`` to ``pwm[7]`` are clocked by the
 group clock of their chain, and every other PWM register by the PWM group clock.
 
-The lengths are those of the run of 02bbfc8 (``build/scan/chains.txt``), traced again from the pads
-on its final database. The axis words are numbered 8a + n for word n of axis a.
+The lengths are those of the scan stage of d6fef5a (``build/scan/chains.txt``). The axis words are
+numbered 8a + n for word n of axis a.
 
 =======  =====  ================  ============  =====  ==============================================
 Chain    Group  Scan-in pin       Scan-out pin  Flops  Register blocks (one lane)
 =======  =====  ================  ============  =====  ==============================================
-0        0      ``host_data[0]``  ``pwm[0]``    1,240  capture, lane input registers and held
-                                                       setpoints, axis words 9 to 47, core reset
+0        0      ``host_data[0]``  ``pwm[0]``    1,275  capture, lane input registers and held
+                                                       setpoints, axis words 6 to 47, core reset
                                                        and ``bist_en`` synchronizers, ``bist_mode``
-1        0      ``host_data[1]``  ``pwm[1]``    1,239  as chain 0
-2        1      ``host_data[2]``  ``pwm[2]``    1,238  lane sequencer, multiplier and write-back,
-                                                       PWM, axis word 8
-3        1      ``host_data[3]``  ``pwm[3]``    1,238  as chain 2
-4        2      ``host_data[4]``  ``pwm[4]``    1,237  interpolator, point buffer (SRAM read
+1        0      ``host_data[1]``  ``pwm[1]``    1,275  as chain 0
+2        1      ``host_data[2]``  ``pwm[2]``    1,279  lane sequencer, multiplier and write-back,
+                                                       PWM, configuration, axis word 5
+3        1      ``host_data[3]``  ``pwm[3]``    1,279  as chain 2
+4        2      ``host_data[4]``  ``pwm[4]``    1,272  interpolator, point buffer (SRAM read
                                                        registers included), memory BIST, axis
-                                                       words 6 and 7
-5        2      ``host_data[5]``  ``pwm[5]``    1,237  as chain 4
-6        3      ``host_data[6]``  ``pwm[6]``    1,237  interpolator point store and divider, host
+                                                       words 1 to 4
+5        2      ``host_data[5]``  ``pwm[5]``    1,271  as chain 4
+6        3      ``host_data[6]``  ``pwm[6]``    1,274  interpolator point store and divider, host
                                                        link (both clock domains), packet decoder,
-                                                       configuration, planner, axis words 0 to 5
-7        3      ``host_data[7]``  ``pwm[7]``    1,236  as chain 6
+                                                       planner, axis word 0
+7        3      ``host_data[7]``  ``pwm[7]``    1,274  as chain 6
 =======  =====  ================  ============  =====  ==============================================
 
 The first register takes the scan-in pin, and the last drives the scan-out pad. The names are the

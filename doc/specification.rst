@@ -574,7 +574,8 @@ b         shift  testbench run ``shift``, seed 7,     52.90 mW  39.7 mW     4.19
 
 The candidate shift patterns are ranked by the weighted transition count of their scan-in vectors, since the vector with the highest weighted transitions gives the peak scan-in power (Test Data Compression and Power Reduction Using Similarity Based Reordering Technique for Wireless Systems, Section 3.7).
 For a chain vector of length l, with bit 1 shifted in first, each transition between bits j and j+1 is weighted by l - j, and the count of a pattern is the sum over the eight chains.
-``scripts/rank_shift_patterns.py`` ranks the candidates in ``tests/cases/shift_candidates.txt`` at the longest chain (1,240 flops) and writes the heaviest with its random fill.
+``scripts/rank_shift_patterns.py`` ranks the candidates in ``tests/cases/shift_candidates.txt`` at 1,240 flops, the longest chain of release 1.0.2, and writes the heaviest with its random fill.
+The chains of release 1.1 are 1,271 to 1,279 flops (:doc:`pinout`), so a load takes up to 39 more shifts than the pattern has rounds, and the pattern keeps its 1,240 rounds because the file is locked.
 ``toggle_01`` ranks first with 6,145,440 weighted transitions (``random_fill`` is third with 3,093,319), and ``make shift-pattern`` writes it to ``tests/cases/shift_pattern.hex`` as 0xaa and 0x55 in turn, which changes every chain's scan-in on every shift.
 The testbench run ``shift`` shifts that file, and CI checks that the committed file is the ranking's output.
 

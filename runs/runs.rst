@@ -68,6 +68,8 @@ clean; fill squares off the 5 nm grid, fixed in 071562e (see the record).
 RTL freeze
 ----------
 
-The RTL is frozen at commit aaa7eaf, the last commit that changed ``rtl/``. Every run from
-``tree_and_route`` on is of that RTL, and a later RTL change needs a reason from a report, a
-review or a failing test, recorded here.
+The RTL of releases 1.0 to 1.0.2 was frozen at commit aaa7eaf. Release 1.1 changes it for four
+defects, each shown by a test that fails on the RTL of 1.0.2 (``rtl_mends_1_1.rst``), and the
+scan groups were rebalanced for the grown planner at d6fef5a, the last commit that changed
+``rtl/``. Every run from ``release_1_1`` on is of that RTL, and a later RTL change needs a reason
+from a report, a review or a failing test, recorded here.

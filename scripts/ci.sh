@@ -29,8 +29,8 @@ signoff_run() {
   grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
 }
 
-# The committed workload (b) pattern must be the ranking's own output at the longest chain. The
-# same compare must tell a pattern ranked at another chain length from it.
+# The committed workload (b) pattern must be the ranking's own output at its 1,240 rounds. The
+# same compare must tell a pattern ranked at another length from it.
 ranking_self_test() {
   python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1240 \
     --expect-first toggle_01 --out "$build/shift_pattern_1240.hex" || return 1
