@@ -32,7 +32,7 @@ First review
      - A 0 shifted into the last stage of a reset synchronizer clears every register on its reset net during shift.
      - high
      - In test mode the synchronizers are bypassed and ``rst_n`` drives the reset nets. ``test_mode`` also masks the ``host_rst_n`` pin ahead of the link reset synchronizer, so every scan register is reset by ``rst_n`` alone in test mode.
-     - ``make check-netlist`` (scan), in which the random pattern passes through the reset synchronizer stages and arrives bit for bit. In the run of 02bbfc8 (``build/scan/chain_order.txt``) these are chain 1 positions 585 to 588 (core reset and hold stages) and 788 to 789 (``bist_en``), and chain 7 positions 366 to 370 (host resets). Its bad case ``netlist_scan_reset_from_chain`` resets one register from a hold stage without the bypass and fails. ``tests/unit/clock_reset_tb.sv`` checks that in test mode the reset nets follow ``rst_n`` with no synchronizer. ``make check-netlist`` runs scan and capture again with ``host_rst_n`` held low, and chain 7 must still shift and capture bit for bit. Its bad case ``netlist_scan_host_reset_stage`` resets a host reset stage from the pad and fails only in that run. ``make check-reset-domains`` checks in the RTL that with ``test_mode`` high every asynchronous reset depends on ``rst_n`` alone
+     - ``make check-netlist`` (scan), in which the random pattern passes through the reset synchronizer stages and arrives bit for bit. In the scan stage of d6fef5a (``build/scan/chain_order.txt``) these are chain 1 positions 421 to 424 (core reset and hold stages) and 1,229 to 1,230 (``bist_en``), and chain 7 positions 369, 376, 380, 382, 407 and 408 (link synchronizer, link reset and host reset stages). Its bad case ``netlist_scan_reset_from_chain`` resets one register from a hold stage without the bypass and fails. ``tests/unit/clock_reset_tb.sv`` checks that in test mode the reset nets follow ``rst_n`` with no synchronizer. ``make check-netlist`` runs scan and capture again with ``host_rst_n`` held low, and chain 7 must still shift and capture bit for bit. Its bad case ``netlist_scan_host_reset_stage`` resets a host reset stage from the pad and fails only in that run. ``make check-reset-domains`` checks in the RTL that with ``test_mode`` high every asynchronous reset depends on ``rst_n`` alone
    * - R3
      - ``host_rst_n`` clearing the write pointer from Gray 00111 to 00000 changes three bits at once. The core can compute 27 bytes and pop stale entries, and the decoder's half-built packet frames the next packet wrongly. A link reset that clears the pad registers in the setup window of a pointer step does the same, because each pointer flop and entry gate then decides the step by itself.
      - high
