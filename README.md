@@ -149,7 +149,16 @@ It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mu
 testbenches, the reset-domain check of `host_rst_n` (`make check-reset-domains`), the
 shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It took 18 minutes 7 seconds on a clean clone of 098adab (6 passed, 0 failed) while sign-off runs shared the machine, 11 minutes 16 seconds on 61373b4 alone, and 15 minutes on 8b6b417 (6 passed, 0 failed) beside the own checks' self-tests.
+database. It took 18 minutes 40 seconds on a clean clone of d6fef5a (7 passed, 0 failed) beside a
+layout build. The unit testbenches include the forward-pass profile checks and the setpoint
+accuracy checks, on the reference models and on the RTL.
+
+The committed top-level cases come from the sign-off lock and hold the compares of the release
+1.0.2 model, so `bench` fails its `workload` and `planner_edge` runs, and `coverage` and `mutants`
+with them, under rows of `signoff/pending`. `scripts/remade_cases.sh` copies the committed tree
+to `build/remade_cases/tree`, remakes the cases there with `model/make_cases.py` and runs
+`signoff run --only bench,coverage,mutants` in the copy (`runs/rtl_mends_1_1.rst`). It is not part
+of CI.
 
 The whole hand-off is:
 
