@@ -32,9 +32,9 @@ set group_inputs(1) {host_data[2] host_data[3]}
 set group_inputs(2) {host_data[4] host_data[5]}
 set group_inputs(3) {host_data[6] host_data[7] host_valid}
 set group_outputs(0) {pwm[0] pwm[1] adc_sclk adc_cnv enc_sclk enc_cs_n}
-set group_outputs(1) {pwm[2] pwm[3] pwm[8] pwm[9] pwm[10] pwm[11] pwm[12] pwm[13] pwm[14] pwm[15] pwm[16] pwm[17]}
+set group_outputs(1) {pwm[2] pwm[3] fault_n pwm[8] pwm[9] pwm[10] pwm[11] pwm[12] pwm[13] pwm[14] pwm[15] pwm[16] pwm[17]}
 set group_outputs(2) {pwm[4] pwm[5] bist_done bist_fail}
-set group_outputs(3) {pwm[6] pwm[7] host_ready fault_n}
+set group_outputs(3) {pwm[6] pwm[7] host_ready}
 foreach group {0 1 2 3} {
   set_input_delay -clock shift_clk$group -max 20.0 [get_ports $group_inputs($group)]
   set_input_delay -clock shift_clk$group -min 0.0 [get_ports $group_inputs($group)]

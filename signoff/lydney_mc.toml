@@ -110,9 +110,9 @@ reason = "root-branch and reset-hold registers reset by rst_n directly; with tes
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "host_rst_n"]
+from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode rst_n drives every reset net directly, bypassing the synchronizers, and the tester holds both resets steady through shift and capture"
+reason = "in test mode rst_n drives every reset net directly, bypassing the synchronizers, and the tester holds it steady through shift and capture; test_mode masks host_rst_n, which reaches no register in these modes"
 
 [[crossing]]
 scheme = "other"
