@@ -557,20 +557,22 @@ The chip is one level, so the whole limit belongs to it.
 Two workloads are analysed, both runs of the top-level testbench whose activity the sign-off power check counts over a marked window.
 
 * Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. It marks a window of 20 half carriers (400 us).
-* Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
+* Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode, which is ``toggle_01``. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
 
-The table gives the result of the release run of 61373b4 (``runs/release_1_0.rst``).
-The power is the sign-off power check's total at the typical corner, and the grid power is the share that the IR analysis draws from VDD, without the pads' own current.
+The table gives the results on the first layout of release 1.1 (``runs/release_1_1.rst``).
+The power is the sign-off power check's total at the typical corner.
 The last column scales the VDD drop to 1.25 times the power, for comparison with the 2% of the specification.
+Workload (a) was measured against top-level cases remade by the release 1.1 model, since the committed ones hold the compares of release 1.0.2.
+Its path of 1 PU segments now makes the backward pass stop after two junctions, so it no longer is a full-buffer backward pass, and the figure is not the workload that the specification asks for.
 
-========  =====  ===================================  ========  ==========  ===============  ===============  ========================
-Workload  Mode   Activity                             Power     Grid power  Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power
-========  =====  ===================================  ========  ==========  ===============  ===============  ========================
-a         func   testbench run ``workload``, seed 1,  93.85 mW  93.5 mW     10.25 mV, 0.85%  8.37 mV, 0.70%   1.07%
+========  =====  ===================================  ========  ===============  ===============  ========================
+Workload  Mode   Activity                             Power     Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power
+========  =====  ===================================  ========  ===============  ===============  ========================
+a         func   testbench run ``workload``, seed 1,  67.22 mW  7.18 mV, 0.60%   6.08 mV, 0.51%   0.75%
                  520,135 to 920,135 ns
-b         shift  testbench run ``shift``, seed 7,     52.90 mW  39.7 mW     4.19 mV, 0.35%   3.51 mV, 0.29%   0.44%
-                 115 to 82,045 ns
-========  =====  ===================================  ========  ==========  ===============  ===============  ========================
+b         shift  testbench run ``shift``, seed 7,     56.51 mW  4.31 mV, 0.36%   3.50 mV, 0.29%   0.45%
+                 ``toggle_01``, 115 to 49,725 ns
+========  =====  ===================================  ========  ===============  ===============  ========================
 
 The candidate shift patterns are ranked by the weighted transition count of their scan-in vectors, since the vector with the highest weighted transitions gives the peak scan-in power (Test Data Compression and Power Reduction Using Similarity Based Reordering Technique for Wireless Systems, Section 3.7).
 For a chain vector of length l, with bit 1 shifted in first, each transition between bits j and j+1 is weighted by l - j, and the count of a pattern is the sum over the eight chains.

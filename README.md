@@ -9,112 +9,76 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.0.2 is built and recorded, and is not signed off yet.** Its layout is that of
-28bb8b0, and the build now repeats. Two builds of 28bb8b0 at the pinned 6 threads, one of them a
-fresh clone from an empty build folder, gave byte-equal netlist, DEF and GDS and equal databases
-at every stage (GDS SHA-256 `3be6d139...`, `runs/repeatable_build.rst`). The exceptions are now
-written on the registers and ports, and covered 41,789 endpoints from global routing to the
-final database. `runs/signoff.csv` is recorded from this layout:
-sign-off without DRC and LVS passed 23 checks for each workload, with setup +0.358 ns, hold
-+0.043 ns, port skew 0.319 ns, 87.19 mW in workload (a) (31.69 mW in the clock network) and
-51.52 mW in (b), and every own check passed (insertion 3.38 ns, skew 0.66 ns slow and 0.52 ns
-fast). The release run, `make signoff` of the release commit in a fresh clone with DRC and LVS,
-has not been made. Until it ends `signoff: 0 steps failed`, 1.0.2 is not signed off.
+**Release 1.1 is laid out once and is not signed off.** It mends four defects of the release
+1.0.2 RTL, each shown by a test that fails on 1.0.2 (`runs/rtl_mends_1_1.rst`): a `host_rst_n`
+that meets a `host_clk` edge could leave the host FIFO's write pointer pair inconsistent,
+`host_rst_n` cleared two scan registers in test mode, the forward pass broke the jerk limit and
+could stop for 254 ticks after a clamp, and weights below 1.0 lost the setpoint (every axis 0 at
+a weight of 2 LSB). The set is now valid 111 cycles after the tick. Workload (b) is now the scan
+shift of the heaviest-ranked pattern, `toggle_01`, where the earlier runs used random data.
 
-**Release 1.0.1 (commit ca576a3) does not sign off from every fresh clone.** Its release run,
-`make signoff` of ca576a3 in a fresh clone with an empty build folder, ended `signoff: 0 steps
-failed`: `SIGNOFF PASS` for workload (a) (30 checks, DRC and LVS among them) and for the workload
-(b) variant, and every own check passing with each corner timed on its own extraction. Setup was
-+0.370 ns, hold +0.031 ns (capture, fast corner), port skew 0.269 ns at worst, clock insertion
-3.32 ns and skew 0.65 ns at the slow corner, power 88.01 mW in workload (a), 32.51 mW of it in the
-clock network, and 51.44 mW in (b). A second fresh clone, of 67ddb81 (release 1.0.1 and its
-records), built another layout: workload (a) failed `record` on the excepted endpoints, 42,103
-against the recorded 42,099, and passed every other check (setup +0.269 ns, hold +0.033 ns,
-86.45 mW); its workload (b) run did not end. Both runs are in `runs/release_1_0_1.rst`. The
-record now holds the layout of 1.0.2, so the pending row of that miss was removed with it.
+The first layout of 1.1 (d6fef5a, `make gds` in the working checkout, `runs/release_1_1.rst`)
+passed sign-off's size, structure, equivalence, grid, routing, antenna, crossings, clocks, sdc,
+constrained and exceptions checks, with hold +0.069 ns, port skew 0.278 ns and 42,953 excepted
+endpoints. Three items miss and need an ECO of the routed database: one setup endpoint in the
+planner at -0.034 ns, behind a delay cell of the test-mode hold repair, and two SRAM data pins of
+`point_ram3` 1.7 ps over their slew limit. Workload (b) drew 56.51 mW with a VDD drop of 0.36%.
+Workload (a) cannot be judged on the committed top-level cases, which come from the sign-off lock
+and hold the compares of the 1.0.2 model. With the cases remade by the 1.1 model it drew
+67.22 mW with a VDD drop of 0.60%, but the one-junction-per-tick limit of the new backward pass
+makes that path's passes stop after two junctions, where they walked up to 999 before, so it no
+longer is the full-buffer backward pass that the workload must be. DRC, LVS, `rtl`, coverage and
+mutants did not run on this layout, and no release run was made. Every miss stands in
+`signoff/pending`.
 
-**Repeatable build.** Synthesis numbered the 1,961 buffers of `insbuf` in another order in 9 of
-23 runs, and placement followed the numbering, so three builds of the inputs of 1.0.1 gave three
-layouts. Each buffer is now named after the net that it drives. The reset bounds and the func
-scan links had let the count of excepted endpoints follow the layout (antenna diodes on the
-reset nets, chain links between the two clocks). Both are now written on the registers
-themselves. The tree stage also routes a long register clock wire round the other corner where fewer
-of its repeaters then fall in a macro halo. Two displaced repeaters had put one register 0.5 ns
-late in the first repeatable layout (`runs/repeatable_build.rst`).
+**Earlier releases.** Release 1.0.2 (layout of 28bb8b0) was built twice byte for byte
+(`runs/repeatable_build.rst`) and never given its release run. Release 1.0.1 (ca576a3) ended
+`signoff: 0 steps failed` in its release run, and a second fresh clone built another layout
+(`runs/release_1_0_1.rst`). Release 1.0 (61373b4) did not sign off from a fresh clone
+(`runs/release_1_0.rst`). All three have the four RTL defects above.
 
-**Release 1.0 (commit 61373b4) is not signed off.** Its own release run passed, but that run was
-made in a clone built at 74fbab6 and brought forward. `make signoff` of f90faad (release 1.0 and
-its documents) in a fresh clone with an empty build folder ended `signoff: 2 steps failed`. Both
-workloads failed the same two sign-off items, and every other check passed:
+![Routed layout](runs/routed_layout_1_1.png)
 
-| Item | Limit | Fresh clone of f90faad | Release run of 1.0 | Release run of 1.0.1 |
-|---|---|---|---|---|
-| `clocks` port skew, capture, slow corner | 0.5 ns | 0.521 ns at `u_core.u_host_link.data_q[0]` (3.308 ns, mean 2.787 ns) | within the limit | 0.239 ns; 0.269 ns, worst of all modes |
-| `record` excepted endpoints | as recorded | 42,115 against 42,119 | 42,119 | 42,099, as recorded |
-| clock insertion, slow corner on its own extraction | 3.5 ns | 3.56 ns at `final_axis[2]` | 3.44 ns (typical extraction) | 3.32 ns |
-| clock skew, slow corner on its own extraction | 0.8 ns | 0.79 ns | 0.74 ns (typical extraction) | 0.65 ns |
-| clock skew, fast corner on its own extraction | 0.8 ns | 0.44 ns | 0.48 ns (typical extraction) | 0.37 ns |
-
-The fresh clone of f90faad and the release run were different layouts: the fresh clone's ECO
-stage put 51 skew-trim buffers where the release run had 43, with 2,024 hold buffers against 2,018.
-`make check-layout` timed both corners on the typical extraction then, so the insertion of 3.44 ns
-in the release record is not the slow corner's figure. It now times each corner on its own
-extraction. `runs/release_1_0.rst` gives both runs of release 1.0.
-
-**RTL freeze.** The RTL is frozen at commit aaa7eaf, the last commit that changed `rtl/` (the
-bench last changed at 7a93d30). Every layout run since then is of that RTL. A later RTL change
-needs a reason from a report, a review or a failing test, and is recorded in `runs/`.
-
-![Routed layout](runs/routed_layout.png)
-
-Routed layout of release 1.0.1, from the release run's build (`flow/picture.tcl`): cells coloured by unit, the six SRAM macros in
+Routed layout of the first release 1.1 build (d6fef5a, `flow/picture.tcl`): cells coloured by unit, the six SRAM macros in
 three rows, and the clock trunks up the middle channel. The placed cells by unit against the
 planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
-Figures are from the release run of 1.0.1 (`runs/release_1_0_1.rst`): sign-off figures from its
-two sign-off runs, own checks from its `make check-layout` and `make check-netlist`. The figures of
-the 1.0.2 layout, without DRC and LVS, are in `runs/repeatable_build.rst`, and this table takes
-them from its release run. Sign-off
-timing is with extracted parasitics, maximum RC at the slow corner and minimum RC at the fast one,
-and 5% OCV. Timing by mode and corner of the earlier build of c65599b is in
-`runs/timing_c65599b.rst`.
+Figures are from the first layout of release 1.1 (`runs/release_1_1.rst`): sign-off figures from
+its runs with `--only`, own checks from its `make check-layout`. Sign-off timing is with extracted
+parasitics, maximum RC at the slow corner and minimum RC at the fast one, and 5% OCV. Where a check
+did not run on that layout, the table says so.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns | WNS +0.370 ns (func, capture, bist); shift +2.632 ns | sign-off `slack` | met |
-| Hold | 0 ns | WNS +0.031 ns at the fast corner (capture), +0.053 ns in the other modes | sign-off `slack` | met |
-| Setpoint delivery | 128 cycles | 108 cycles | sign-off `goals`, bench `test=workload` | met |
-| ADC-to-PWM latency at one lane | 112 cycles | 84 cycles | sign-off `goals` | met |
-| Servo lanes | 1 to 3 | 1 | sign-off `goals` | met |
-| BIST | done, no fail | `bist_done` at edge 10,250, `bist_fail` low | bench `test=bist`, `make check-netlist` | met |
-| Cells | 64,000 | 57,651 after synthesis, pads and macros included | sign-off `size` | met |
-| Die area (goal at RTL freeze) | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off `goals` | met |
-| Core utilization | 52% planned | 53.8% cells and macros; 36.7% of the core free of macros and halos | sign-off figure, `make check-layout` | report |
-| Scan chains | 8, within 5% | 1,236 to 1,240 flops (0.32%); every chain shifts flush and random data on the final netlist | `make check-layout`, `make check-netlist` | met |
-| Clock skew across groups | 0.8 ns | 0.65 ns slow, 0.37 ns fast, each on its own extraction | `make check-layout` | met |
-| Clock insertion from the pad | 3.5 ns | 3.32 ns at the slow corner on its own extraction | `make check-layout` | met |
-| Hold buffers | 8% of cell area | 2.49% | `make check-layout` | met |
-| Serial clocks pad to pad | 12 ns | 7.96 ns (`adc_sclk`), 8.06 ns (`enc_sclk`) | `make check-layout` | met |
-| Clock slew | 150 ps at typical | within the limit at every clock pin | sign-off `clocks` | met |
-| Slew, load and fanout | Liberty and SDC | no pin over | sign-off `electrical` | met |
-| Static IR drop, workload (a) | 1.6% | VDD 0.81% (9.66 mV), VSS 0.65% (7.81 mV); power 88.01 mW | sign-off `ir`, `power` | met |
-| Static IR drop, workload (b) | 1.6% | VDD 0.33% (4.01 mV), VSS 0.29% (3.45 mV); power 51.44 mW, scan shift of the heaviest-ranked pattern | sign-off `-D workload=b`: `ir`, `power` | met |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20; one survivor (below) | sign-off `mutants` | met |
-| Coverage | 90% lines and branches | 98.5% lines, 96.4% branches | sign-off `coverage`, also in CI | met |
-| Equivalence, RTL match, gate simulation | proved, passes | passed | sign-off `equiv`, `rtl`, `gatesim` | met |
+| Core clock, setup | 10 ns | -0.034 ns at one planner endpoint (func, capture, bist, slow corner); every other endpoint met | sign-off `slack` | open, ECO |
+| Hold | 0 ns | +0.069 ns at the fast corner (shift, capture) | sign-off `slack` | met |
+| Setpoint delivery | 128 cycles | 111 cycles, in the run against remade cases | bench `test=workload`, sign-off `goals` | open: the committed cases are 1.0.2's |
+| ADC-to-PWM latency at one lane | 112 cycles | 84 cycles, in the run against remade cases | sign-off `goals` | open: as above |
+| Servo lanes | 1 to 3 | 1 | `rtl/lmc_pkg.sv` | met |
+| BIST | done, no fail | `bist_done` at edge 10,250 | bench `test=bist` | met |
+| Cells | 64,000 | 59,536, buffers and ties aside (61,553 after synthesis) | sign-off `size` | met |
+| Die area | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off figure | met |
+| Core utilization | 52% planned | 54.6% cells and macros | sign-off figure | report |
+| Scan chains | 8, within 5% | 1,271 to 1,279 flops (0.63%) | `make check-layout`, `make check-floorplan` | met |
+| Clock skew across groups | 0.8 ns | 0.65 ns slow, 0.42 ns fast, each on its own extraction | `make check-layout` | met |
+| Clock insertion from the pad | 3.5 ns | 3.23 ns at the slow corner | `make check-layout` | met |
+| Hold buffers | 8% of cell area | 2.40% | `make check-layout` | met |
+| Serial clocks pad to pad | 12 ns | 8.02 ns (`adc_sclk`), 8.05 ns (`enc_sclk`) | `make check-layout` | met |
+| Clock slew, port skew | 150 ps at typical, 0.5 ns | within the limits, port skew 0.278 ns at worst | sign-off `clocks` | met |
+| Slew, load and fanout | Liberty and SDC | two `point_ram3` data pins 1.7 ps over at the slow corner | sign-off `electrical` | open, ECO |
+| Static IR drop, workload (a) | 1.6% | VDD 0.60% (7.18 mV), VSS 0.51% (6.08 mV), 67.22 mW, against remade cases on a path that no longer makes full-buffer passes | sign-off `ir`, `power` | open |
+| Static IR drop, workload (b) | 1.6% | VDD 0.36% (4.31 mV), VSS 0.29% (3.50 mV); 56.51 mW, scan shift of `toggle_01` | sign-off `-D workload=b`: `ir`, `power` | met |
+| Equivalence, structure | proved, none unlisted | passed | sign-off `equiv`, `structure` | met |
 | Crossings | every crossing listed | passed, 16 items | sign-off `crossings` | met |
-| Routing, antennas | no violation | router 0, sign-off `routing` and `antenna` pass | sign-off | met |
-| LVS | match | passed, 24 items | sign-off `lvs` | met |
-| DRC | kit deck clean, no waiver | passed, 863 rules and density | sign-off `drc` | met |
-| Record | within 2% of `runs/signoff.csv` | 25 of 25 items in both release runs of 1.0.1 against the record of c65599b; `runs/signoff.csv` now holds the layout of 28bb8b0 (release 1.0.2), written by `--record` | sign-off `record` | met in 1.0.1 |
-| No output unknown after reset | none X or Z | 26 pads known in 9,001 samples | `make check-netlist` (Icarus, four-state) | met |
-
-The one surviving mutant is a lost reset on the lane register `work_d`. Every current-loop run
-writes each word of it six cycles after issue and reads it at least eight cycles later, and the
-run counters are reset, so no start state can make the missing reset visible. The sign-off
-proof of that timed out, so it stays a survivor.
+| Routing, antennas, grid | no violation | passed | sign-off `routing`, `antenna`, `grid` | met |
+| Reset domains of `host_rst_n` | no register decides a link reset by itself | passed | `make check-reset-domains` | met |
+| Mutants, coverage | 85% and 70%; 90% | passed against remade cases, 7 survivors (`runs/rtl_mends_1_1.rst`) | sign-off `mutants`, `coverage` | open: committed cases |
+| Gate simulation | passes | 12 of 16 runs; the `workload` and `planner_edge` runs fail on the 1.0.2 compares | sign-off `gatesim` | open |
+| Netlist scan, capture, BIST, reset | bit for bit, no unknown output | scan with `host_rst_n` raised, capture with it high and held low (10,199 bits, 0 mismatches), BIST and reset passed on the final netlist; the scan run with `host_rst_n` held low found no result within its 600 s while four sign-off runs shared the machine | `make check-netlist` | open |
+| RTL lint, DRC, LVS | clean, match | not run on this layout | sign-off `rtl`, `drc`, `lvs` | not run |
+| Record | within 2% of `runs/signoff.csv` | `runs/signoff.csv` still holds the 1.0.2 layout | sign-off `record` | open |
 
 The run table is in `runs/runs.rst`, and each run that decided something has a record there.
 
