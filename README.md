@@ -28,8 +28,8 @@ and hold the compares of the 1.0.2 model. With the cases remade by the 1.1 model
 67.22 mW with a VDD drop of 0.60%, but the one-junction-per-tick limit of the new backward pass
 makes that path's passes stop after two junctions, where they walked up to 999 before, so it no
 longer is the full-buffer backward pass that the workload must be. DRC, LVS, `rtl`, coverage and
-mutants did not run on this layout, and no release run was made. Every miss stands in
-`signoff/pending`.
+mutants did not run on this layout, and no release run was made. Every sign-off miss stands in
+`signoff/pending`, and one netlist scan run of the own checks timed out (below).
 
 **Earlier releases.** Release 1.0.2 (layout of 28bb8b0) was built twice byte for byte
 (`runs/repeatable_build.rst`) and never given its release run. Release 1.0.1 (ca576a3) ended
