@@ -123,7 +123,10 @@ slow and 0.42 ns fast, insertion 3.23 ns, hold buffers 2.40% of the cell area, c
 (``bist_done`` at edge 10,250), the four-state reset and both capture runs (10,199 scan bits and
 13 phase controller bits, 0 mismatches, ``host_rst_n`` high and held low) passed. The scan run with
 ``host_rst_n`` held low gave no result within its 600 s, while four sign-off runs shared the
-machine, and was not run again.
+machine. Run again alone (``scripts/netlist_checks.sh build/final/lydney_mc.v build/netsim_rerun
+scan_host_reset``, beside a CI run) it again gave no result within 600 s and wrote no log line.
+The scan run with ``host_rst_n`` raised took 490 s under load, so the held-low run may only need
+more time (``NETSIM_TIME_LIMIT``) or may hang; which of the two was not found.
 
 Open
 ----

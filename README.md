@@ -76,7 +76,7 @@ did not run on that layout, the table says so.
 | Reset domains of `host_rst_n` | no register decides a link reset by itself | passed | `make check-reset-domains` | met |
 | Mutants, coverage | 85% and 70%; 90% | passed against remade cases, 7 survivors (`runs/rtl_mends_1_1.rst`) | sign-off `mutants`, `coverage` | open: committed cases |
 | Gate simulation | passes | 12 of 16 runs; the `workload` and `planner_edge` runs fail on the 1.0.2 compares | sign-off `gatesim` | open |
-| Netlist scan, capture, BIST, reset | bit for bit, no unknown output | scan with `host_rst_n` raised, capture with it high and held low (10,199 bits, 0 mismatches), BIST and reset passed on the final netlist; the scan run with `host_rst_n` held low found no result within its 600 s while four sign-off runs shared the machine | `make check-netlist` | open |
+| Netlist scan, capture, BIST, reset | bit for bit, no unknown output | scan with `host_rst_n` raised, capture with it high and held low (10,199 bits, 0 mismatches), BIST and reset passed on the final netlist; the scan run with `host_rst_n` held low gave no result within its 600 s, twice, the second time beside only a CI run | `make check-netlist` | open |
 | RTL lint, DRC, LVS | clean, match | not run on this layout | sign-off `rtl`, `drc`, `lvs` | not run |
 | Record | within 2% of `runs/signoff.csv` | `runs/signoff.csv` still holds the 1.0.2 layout | sign-off `record` | open |
 
