@@ -12,7 +12,7 @@ export BUILD RTL
 FLOW := flow/config.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn scan place cts grt drt eco eco_test final gds check-floorplan picture FORCE
+.PHONY: synth floorplan pdn scan place cts grt drt eco eco_test close final gds check-floorplan picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -24,6 +24,7 @@ grt: $(BUILD)/grt/$(DESIGN).odb
 drt: $(BUILD)/drt/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 eco_test: $(BUILD)/eco_test/$(DESIGN).odb
+close: $(BUILD)/close/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -57,7 +58,9 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/drt/$(DESIGN).odb flow/extract.tcl flow/eco.tc
 	$(stamp)
 $(BUILD)/eco_test/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl flow/eco_mode.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
-$(BUILD)/final/inputs.sha: $(BUILD)/eco_test/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
+$(BUILD)/close/inputs.sha: $(BUILD)/eco_test/$(DESIGN).odb flow/extract.tcl flow/close.sh flow/close_config.tcl flow/close_judge.tcl flow/close.tcl flow/eco_cells.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
+	$(stamp)
+$(BUILD)/final/inputs.sha: $(BUILD)/close/$(DESIGN).odb flow/final.tcl flow/report_mode.tcl flow/timing.tcl flow/limits.tcl $(SDC) $(FLOW) FORCE
 	$(stamp)
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb flow/gds.tcl flow/stream.py flow/fill.py flow/gds_write.py $(FLOW) FORCE
 	$(stamp)
@@ -112,6 +115,11 @@ $(BUILD)/eco_test/$(DESIGN).odb: $(BUILD)/eco_test/inputs.sha
 	ECO_MODE=shift ECO_INPUT=$(BUILD)/eco_test/capture.odb ECO_OUTPUT=$(BUILD)/eco_test/$(DESIGN).odb \
 	  ECO_PARASITICS=$(BUILD)/eco_test/shift_parasitics \
 	  $(OPENROAD) -exit flow/eco_mode.tcl 2>&1 | tee $(BUILD)/eco_test/shift.log > /dev/null
+
+# The last setup and slew misses are mended on the routed database: judges time each mode at one
+# corner a session, and flow/close.tcl makes only the edits that keep every mode's hold.
+$(BUILD)/close/$(DESIGN).odb: $(BUILD)/close/inputs.sha
+	BUILD=$(BUILD) OPENROAD=$(OPENROAD) flow/close.sh
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log > /dev/null

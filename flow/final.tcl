@@ -1,7 +1,7 @@
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 file mkdir $build/final
-read_db $build/eco_test/$design.odb
+read_db $build/close/$design.odb
 source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
 read_sdc constraints/lydney_mc_func.sdc

@@ -10,7 +10,8 @@ work=$2
 mode=${3:-all}
 root=$(cd "$(dirname "$0")/.." && pwd)
 benches=$root/tests/netlist
-time_limit=${NETSIM_TIME_LIMIT:-600}
+# A scan run of the release 1.1 netlist took 476 s alone and over 600 s beside sign-off runs.
+time_limit=${NETSIM_TIME_LIMIT:-1800}
 
 fail() {
   echo "NETSIM FAIL $*"

@@ -30,6 +30,7 @@ stages=(
   eco/$design.odb
   eco_test/capture.odb
   eco_test/$design.odb
+  close/$design.odb
   final/$design.odb
 )
 finals=(final/$design.v final/$design.def final/$design.gds)

@@ -144,7 +144,7 @@ build with the changed input of `tests/cases/repeat_changed_input.patch` (the fi
 its widest filler), which the compare must reject. Neither runs in CI, since they take two full
 builds (`runs/repeatable_build.rst`).
 
-Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test final gds`. Each stage
+Flow stages: `make synth floorplan pdn scan place cts grt drt eco eco_test close final gds`. Each stage
 writes a database under `build/` and is remade only when the content of its inputs changes.
 Placement holds the registers on pad nets at their pads. The tree stage builds trunks to each
 scan group with no tree on the pad net, builds `buf_8` leaves, puts one `buf_16` per 400 um on register clock wires longer than 300 um, gives each SRAM a clock buffer of its
@@ -154,7 +154,10 @@ their own. The ECO stage extracts the routed wires as sign-off does (nominal rul
 scaled by 1.12 at the slow corner and 0.88 at the fast one), moves a tree repeater beside its loads or buffers
 register clock pins over 0.15 ns of slew, trims the clock skew to 0.65 ns on those parasitics, repairs the functional mode
 and reroutes only the nets it changed. The `eco_test` stage does the same for the hold of the
-capture and shift modes. The GDS stage streams the database, adds the kit's seal ring, fills
+capture and shift modes. The `close` stage makes the last edits on the routed database. It times
+each mode at one corner a session, as sign-off does, removes a hold delay cell from a path within
+0.1 ns of setup where every mode at both corners keeps 0.15 ns of hold without it, buffers each
+SRAM input over 0.55 ns of slew at the pin, and reroutes only the changed nets. The GDS stage streams the database, adds the kit's seal ring, fills
 Activ, GatPoly and Metal1 to Metal5 with `flow/fill.py` and TopMetal with the kit's script.
 `make views` writes the hand-off views from the final database (see `doc/integration.rst`).
 
