@@ -556,14 +556,14 @@ The chip is one level, so the whole limit belongs to it.
 
 Two workloads are analysed, both runs of the top-level testbench whose activity the sign-off power check counts over a marked window.
 
-* Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. It marks a window of 20 half carriers (400 us).
+* Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. The segments are 1 to 7 PU long up to point 44, which the forward pass does not pass in the run, and 1,031 to 2,039 PU from there on, where no passing limit holds a junction. Every new point therefore raises the junctions of all the long segments, and in the reference model (``model/make_cases.py``) the last pass walks 976 junctions and the 1,017 passes walk 476,855 in all. It marks a window of 20 half carriers (400 us).
 * Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode, which is ``toggle_01``. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
 
 The table gives the results on the first layout of release 1.1 (``runs/release_1_1.rst``).
 The power is the sign-off power check's total at the typical corner.
 The last column scales the VDD drop to 1.25 times the power, for comparison with the 2% of the specification.
 Workload (a) was measured against top-level cases remade by the release 1.1 model, since the committed ones hold the compares of release 1.0.2.
-Its path of 1 PU segments now makes the backward pass stop after two junctions, so it no longer is a full-buffer backward pass, and the figure is not the workload that the specification asks for.
+Those cases came from the earlier path, whose short segments ran up to the newest point and stopped every backward pass after two junctions, so the figure is not yet the full-buffer workload that the specification asks for.
 
 ========  =====  ===================================  ========  ===============  ===============  ========================
 Workload  Mode   Activity                             Power     Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power

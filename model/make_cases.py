@@ -1,5 +1,6 @@
 import math
 import random
+import statistics
 import sys
 from pathlib import Path
 
@@ -22,14 +23,21 @@ CARRIERS = 120                # carriers of ADC and encoder data after SERVO_EN
 
 # PATH
 # The first segment is one PU long, so that the ring can run empty within ten ticks. Mixed
-# lengths follow while the speed is below 1 PU per tick, then unit segments, which the forward
-# pass reaches above 1 PU per tick and so has to clamp at their junctions. One junction limits
-# the speed to 1 PU per tick and a later one is an exact stop, after which the profile restarts.
+# lengths follow while the speed is below 1 PU per tick, then unit segments, whose passing limit
+# holds the speed to 1 PU per tick. One junction limits the speed to 1 PU per tick and a later
+# one is an exact stop, after which the profile restarts. The forward pass ends the run in
+# segment 40, a few short segments ahead of the long ones.
+# From LONG_FROM on, segments are at least 1,024 PU long, so that no passing limit holds their
+# junctions and every new point raises the DV2 ramp down to junction LONG_FROM - 1. Each
+# backward pass therefore walks from the newest point to the short segments. The ramp over the
+# whole ring, 1,000 x 975, stays below VLIM2.
 EARLY_LENGTHS = (3, 5, 2, 3, 4, 6, 2, 3)
 UNIT_SEGMENTS = range(12, 41)
 LATE_LENGTHS = (2, 3, 5, 7)
+LONG_FROM = 45
+LONG_LENGTHS = (1031, 1297, 1553, 1811, 2039)
 LIMITED_JUNCTIONS = {14: 1, 20: 0}
-DV2 = 1000                    # (PU/tick)^2 per segment, so that no junction limits the speed
+DV2 = 1000                    # (PU/tick)^2 per segment
 VLIM2 = 0xFFFFF
 FEED = 66                     # 1.03 PU per tick, Q10.6
 ACCEL = 0xFFFF
@@ -65,7 +73,9 @@ def segment_length(index):
         return EARLY_LENGTHS[index - 4]
     if index in UNIT_SEGMENTS:
         return 1
-    return LATE_LENGTHS[index % len(LATE_LENGTHS)]
+    if index < LONG_FROM:
+        return LATE_LENGTHS[index % len(LATE_LENGTHS)]
+    return LONG_LENGTHS[index % len(LONG_LENGTHS)]
 
 
 def path_points(count):
@@ -167,8 +177,9 @@ def write_case(name, lanes, points, rows, encoder, adc, halves):
 # WORKLOAD
 def workload(lanes):
     """The bench preloads PRELOADED_POINTS points, starts motion and servo together and then
-    sends points up to FED_POINTS. Every junction ahead of the forward pass stays far above FEED
-    squared, so the motion does not depend on when the later points land."""
+    sends points up to FED_POINTS. The junctions that the forward pass reads are held by the
+    passing limits of the short segments, and a later point raises only the junctions from
+    LONG_FROM - 1 on, so the motion does not depend on when the later points land."""
     rng = random.Random(1)
     points = path_points(TOTAL_POINTS)
     rows = settings()
@@ -189,6 +200,9 @@ def workload(lanes):
     write_case("workload", lanes, points, rows, encoder, adc, halves)
     print(f"workload: {model.planner.clamps} clamps, {len(model.planner.landings)} landings, "
           f"forward pass in segment {model.planner.k}")
+    passes = [processed for _, processed, _, _ in model.planner.pass_log]
+    print(f"workload: {len(passes)} backward passes, {sum(passes)} junctions, longest {max(passes)}, "
+          f"median {statistics.median(passes)}")
     return halves
 
 
