@@ -55,6 +55,9 @@ repeatable_build        28bb8b0    sign-off run, no DRC   +0.358     0          
 (two builds equal)                 or LVS, recorded
 release_1_1 (first     d6fef5a    sign-off runs without  -0.034     -0.034     +0.069     0         (5)    1.34
 layout)                            DRC and LVS
+closing_eco_1_1        ef9d71f    close stage on the     +0.253     0          +0.069     0         0 (1)  1.34
+(trial)                            d6fef5a layout, sign-
+                                   off slack/electrical
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,
@@ -62,7 +65,7 @@ Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_l
 ``tree_and_route_9e58e3c.rst``, ``detailed_route_f853d1c.rst``, ``signoff_f853d1c.rst``,
 ``clock_balance.rst``, ``eco_reroute.rst``, ``full_run_02bbfc8.rst``, ``eco_incremental.rst``,
 ``placement_guide.rst``, ``clock_tree_closure.rst``, ``closure_run.rst``, ``signoff_run_74fbab6.rst``,
-``release_1_0.rst``, ``clock_tree_margin.rst``, ``signoff_run_c65599b.rst``, ``release_1_0_1.rst``, ``repeatable_build.rst``, ``rtl_mends_1_1.rst``, ``release_1_1.rst``. (1) The router's own check;
+``release_1_0.rst``, ``clock_tree_margin.rst``, ``signoff_run_c65599b.rst``, ``release_1_0_1.rst``, ``repeatable_build.rst``, ``rtl_mends_1_1.rst``, ``release_1_1.rst``, ``closing_eco_1_1.rst``. (1) The router's own check;
 the kit's DRC deck has not run. (2) No GDS yet. (3) The kit's deck on the GDS of f853d1c and of
 run5 found only density misses (GatPoly global, 800 um windows on Metal1 to Metal5). (4) Density
 clean; fill squares off the 5 nm grid, fixed in 071562e (see the record). (5) Router 0; the kit's
