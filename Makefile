@@ -210,6 +210,15 @@ repeat-selftest:
 signoff:
 	BUILD=$(BUILD) scripts/signoff.sh
 
+# CELLS BY UNIT
+# A synthesis that keeps the hierarchy and maps each unit on its own, for the unit table of the
+# specification. It writes $(BUILD)/unit_cells/unit_cells.rst and is not part of the flow.
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(BUILD)/unit_cells
+	$(YOSYS) -c scripts/unit_cells.tcl 2>&1 | tee $(BUILD)/unit_cells/unit_cells.log > /dev/null
+	cat $(BUILD)/unit_cells/unit_cells.rst
+
 # WORKLOAD (B) SHIFT PATTERN
 # The heaviest-ranked candidate at 1,240 rounds, the length of the locked pattern and the longest
 # chain of release 1.0.2. The chains of release 1.1 are up to 1,279 flops (doc/pinout.rst).

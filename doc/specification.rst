@@ -29,30 +29,34 @@ Units
 -----
 
 The counts below are for one lane, the built configuration.
-They come from a synthesis of the frozen RTL that keeps the hierarchy and maps each unit on its own (run record "Cell counts and the lane count").
-That synthesis totals 38,834 cells, fewer than the flow's flat synthesis, so the counts give the proportions of the units rather than their exact size.
-The flow's synthesis in the run of 02bbfc8 gives 57,651 cells by the sign-off command's count, 9,915 of them registers, within the specification's ceiling of 64,000 cells.
+They come from a synthesis of the RTL of commit d6fef5a that keeps the hierarchy and maps each unit on its own.
+``make unit-cells`` runs it and writes the counts to ``build/unit_cells/unit_cells.rst`` (run record "Cell counts and the lane count").
+Each count includes the unit's submodules and leaves out the SRAM macros.
+That synthesis totals 66,114 cells, 11% more than the 59,536 logic cells of the flow's flat synthesis of the same commit, which optimizes across the unit boundaries, so the counts give the proportions of the units rather than their exact size.
+The flow's synthesis of d6fef5a gives 61,553 cells by the sign-off command's count (run record "Release 1.1 layout"), 10,212 of them flip-flops, within the specification's ceiling of 64,000 cells.
 
 ======================  =====  ==========================================================  ======
 Module                  Clock  Function                                                    Cells
 ======================  =====  ==========================================================  ======
-``lmc_host_link``       host   pad registers, ``host_ready``, FIFO write side, link reset  581
-``lmc_packet_decoder``  core   point and configuration packets, SEQ check                  546
-``lmc_config``          core   mode and motion registers, sticky status, ``fault_n``       306
-``lmc_point_buffer``    core   ring pointers, memory arbitration, SRAM wrappers            567
-``lmc_planner``         core   backward pass, forward pass, jerk-limited profile           4,364
-``lmc_interpolator``    core   basis evaluation, weight division, parameter advance        13,447
-``lmc_servo_lane``      core   current, velocity and position loops, axis parameter words  14,875
-``lmc_capture``         core   ADC and encoder receivers, serial clocks                    1,417
-``lmc_pwm``             core   carrier, shadow and active compares, fault shutdown         2,213
+``lmc_host_link``       host   pad registers, ``host_ready``, FIFO write side, link reset  620
+``lmc_packet_decoder``  core   point and configuration packets, SEQ check                  554
+``lmc_config``          core   mode and motion registers, sticky status, ``fault_n``       305
+``lmc_point_buffer``    core   ring pointers, memory arbitration, SRAM wrappers            951
+``lmc_planner``         core   backward pass, forward pass, jerk-limited profile           8,871
+``lmc_interpolator``    core   basis evaluation, weight division, parameter advance        24,618
+``lmc_servo_lane``      core   current, velocity and position loops, axis parameter words  26,039
+``lmc_capture``         core   ADC and encoder receivers, serial clocks                    1,415
+``lmc_pwm``             core   carrier, shadow and active compares, fault shutdown         2,212
 ``lmc_mbist``           core   March C- through the SRAM BIST ports                        448
-``lmc_clock_reset``     both   group clock gates, shift phase, reset synchronizers         70
+``lmc_clock_reset``     both   group clock gates, shift phase, reset synchronizers         81
 ======================  =====  ==========================================================  ======
 
 The plan estimated about 33,000 cells at two lanes, with 8,000 for each lane and 7,000 for the interpolator.
 The first synthesis of each unit came out well above that, and one lane put the core nearest the planned size, so ``LANES`` was set to 1.
-The lane and the interpolator are each about twice their plan, mainly in their multipliers, in the interpolator's copy of the four control points (892 flip-flops) and in the lane's state for its six axes.
-Both grew further after that to meet the 10 ns clock: the lane took a result register and one-hot operand selects, and the interpolator keeps the generate and propagate nets of its prefix adders through ABC (see Setpoint deadline).
+The lane and the interpolator are each more than three times their plan.
+Their flip-flops alone (4,423 and 3,028) come to about half of their plans, with the 1,152 bits of axis words and the state of six axes in the lane, and the copy of the four control points (896 flip-flops) in the interpolator.
+Both units also grew after the first synthesis to meet the 10 ns clock: the lane took a result register and one-hot operand selects, and the interpolator keeps the generate and propagate nets of its prefix adders through ABC (see Setpoint deadline).
+The planner grew by 3,215 cells and 272 flip-flops in release 1.1 and is now about three times its plan of 3,000 cells.
 The decoder and the BIST controller came out smaller than their plans of 900 and 800 cells.
 
 The plan also kept the servo gains in ``lmc_config``.

@@ -95,7 +95,7 @@ The run table is in `runs/runs.rst`, and each run that decided something has a r
 | `constraints/` | SDC by mode: func, shift, capture, bist |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the KLayout stream and fill |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks, CI and `make signoff` |
+| `scripts/` | the project's own checks, CI, `make signoff` and the cell counts by unit (`make unit-cells`) |
 | `doc/` | specification, interface, pin order and chain map, design review, integration notes |
 | `runs/` | run table, run records, report excerpts and the layout pictures |
 
