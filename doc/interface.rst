@@ -391,9 +391,13 @@ ADC_LEAD                                                   one cycle after the r
 CONTROL with SERVO_EN low                                  the PWM outputs fall at the next edge, and the shadow and active
                                                            compares are cleared
 FAULT_MASK                                                 ``fault_n`` follows one cycle after the register changes
-AXIS word                                                  each product reads the word in its operand-select cycle, so the products
-                                                           selected after the change use the new value, which can include later
-                                                           axes of a current run in progress
+AXIS word                                                  a product reads KP_POS, KP_VEL, KI_VEL, KP_CUR, KI_CUR, VEL_FF and the
+                                                           pole pairs of ELEC in its operand-select cycle, and IQ_LIMIT and the
+                                                           angle offset of ELEC four cycles later, in its write-back cycle (stages
+                                                           in :doc:`specification` under ADC-to-PWM latency). Each read takes the
+                                                           word as it stands in that cycle, so a run in progress can use the new
+                                                           value for its later axes, and the angle product of an axis can take the
+                                                           old pole pairs with the new offset
 CONTROL with FAULT_CLEAR, and a status event in one cycle  the event is kept
 ``bist_en`` changed outside reset                          ignored until the next ``rst_n``
 =========================================================  =========================================================================
