@@ -22,7 +22,13 @@ for file in tests/cases/workload_*.hex tests/cases/edge_*.hex; do
   echo "remade $file: $rows rows differ"
 done
 
-# FUNCTION CHECKS IN THE COPY
-(cd "$tree" && signoff run signoff/lydney_mc.toml --only bench,coverage,mutants -j "$jobs" \
+# CHECKS IN THE COPY
+# CHECKS=power,ir with WORKLOAD=a judges workload (a) on the layout of this build folder, whose
+# synthesis and final stages the copy reads.
+checks=${CHECKS:-bench,coverage,mutants}
+workload=${WORKLOAD:-a}
+mkdir -p "$tree/build"
+for stage in synth final; do ln -s "$(realpath "${BUILD:-build}/$stage")" "$tree/build/$stage"; done
+(cd "$tree" && signoff run signoff/lydney_mc.toml -D workload="$workload" --only "$checks" -j "$jobs" \
   --out "$(realpath "$build")/signoff") | tee "$build/signoff.log"
 grep -q '^SIGNOFF PARTIAL' "$build/signoff.log" && ! grep -qE '^(FAIL|ERROR) ' "$build/signoff.log"
