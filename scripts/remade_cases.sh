@@ -4,7 +4,7 @@
 # release 1.0.2, which the forward pass and weight scaling of release 1.1 no longer give.
 set -uo pipefail
 
-build=${BUILD:-build}/remade_cases
+build=$(realpath -m "${BUILD:-build}/remade_cases")
 tree=$build/tree
 jobs=${JOBS:-6}
 rm -rf "$build"
@@ -30,5 +30,5 @@ workload=${WORKLOAD:-a}
 mkdir -p "$tree/build"
 for stage in synth final; do ln -s "$(realpath "${BUILD:-build}/$stage")" "$tree/build/$stage"; done
 (cd "$tree" && signoff run signoff/lydney_mc.toml -D workload="$workload" --only "$checks" -j "$jobs" \
-  --out "$(realpath "$build")/signoff") | tee "$build/signoff.log"
+  --out "$build/signoff") | tee "$build/signoff.log"
 grep -q '^SIGNOFF PARTIAL' "$build/signoff.log" && ! grep -qE '^(FAIL|ERROR) ' "$build/signoff.log"
