@@ -563,18 +563,17 @@ Two workloads are analysed, both runs of the top-level testbench whose activity 
 * Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. The segments are 1 to 7 PU long up to point 44, which the forward pass does not pass in the run, and 1,031 to 2,039 PU from there on, where no passing limit holds a junction. Every new point therefore raises the junctions of all the long segments, and in the reference model (``model/make_cases.py``) the last pass walks 976 junctions and the 1,017 passes walk 476,855 in all. It marks a window of 20 half carriers (400 us).
 * Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode, which is ``toggle_01``. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
 
-The table gives the results on the first layout of release 1.1 (``runs/release_1_1.rst``).
+The table gives the results on the release 1.1 layout (commit ef9d71f, run record "Release 1.1 layout").
 The power is the sign-off power check's total at the typical corner.
 The last column scales the VDD drop to 1.25 times the power, for comparison with the 2% of the specification.
-Workload (a) was measured against top-level cases remade by the release 1.1 model, since the committed ones hold the compares of release 1.0.2.
-Those cases came from the earlier path, whose short segments ran up to the newest point and stopped every backward pass after two junctions, so the figure is not yet the full-buffer workload that the specification asks for.
+Workload (a) was measured against top-level cases remade by the release 1.1 model (``CHECKS=power,ir scripts/remade_cases.sh``), since the committed ones hold the compares of release 1.0.2.
 
 ========  =====  ===================================  ========  ===============  ===============  ========================
 Workload  Mode   Activity                             Power     Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power
 ========  =====  ===================================  ========  ===============  ===============  ========================
-a         func   testbench run ``workload``, seed 1,  67.22 mW  7.18 mV, 0.60%   6.08 mV, 0.51%   0.75%
+a         func   testbench run ``workload``, seed 1,  86.68 mW  9.51 mV, 0.79%   8.17 mV, 0.68%   0.99%
                  520,135 to 920,135 ns
-b         shift  testbench run ``shift``, seed 7,     56.51 mW  4.31 mV, 0.36%   3.50 mV, 0.29%   0.45%
+b         shift  testbench run ``shift``, seed 7,     56.62 mW  4.31 mV, 0.36%   3.52 mV, 0.29%   0.45%
                  ``toggle_01``, 115 to 49,725 ns
 ========  =====  ===================================  ========  ===============  ===============  ========================
 

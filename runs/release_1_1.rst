@@ -1,11 +1,20 @@
 Release 1.1 layout
 ==================
 
-The first layout of the release 1.1 RTL (``rtl_mends_1_1.rst``) was built with ``make gds`` at
-d6fef5a, in the working checkout at the pinned 6 threads, from synthesis to GDS in 2 hours 20
-minutes beside a CI run. It was then judged by the sign-off command in three runs with ``--only``
-and by the own checks. DRC, LVS, ``rtl``, coverage and mutants did not run on it, and no release
-run (``make signoff`` of a fresh clone) was made, so release 1.1 is not signed off.
+The release 1.1 RTL (``rtl_mends_1_1.rst``) was laid out twice. The first layout (d6fef5a) missed
+one setup endpoint and two SRAM slews, which the ``close`` stage (``closing_eco_1_1.rst``) now
+mends on the routed database. The release layout (ef9d71f, below) was built from placement in the
+working checkout and from an empty folder in a fresh clone, byte for byte the same, and signed
+off on both workloads with every check. It ends ``SIGNOFF OPEN``: only the items that run the
+locked top-level cases of release 1.0.2 stay open.
+
+First layout (d6fef5a)
+----------------------
+
+The first layout was built with ``make gds`` at d6fef5a, in the working checkout at the pinned 6
+threads, from synthesis to GDS in 2 hours 20 minutes beside a CI run. It was judged by the
+sign-off command in three runs with ``--only`` and by the own checks. DRC, LVS, ``rtl``, coverage
+and mutants did not run on it.
 
 ==============================  ================================================================
 File                            SHA-256 (first 16 hex digits)
@@ -16,7 +25,7 @@ File                            SHA-256 (first 16 hex digits)
 ==============================  ================================================================
 
 Scan groups
------------
+~~~~~~~~~~~
 
 The planner grew by about 250 flops, all on group 3, and the first scan stage of the mended RTL
 gave chains of 1,238 to 1,375 flops (9.96%), which ``make check-floorplan`` failed in CI. We moved
@@ -27,7 +36,7 @@ now time it against group 1's clock. The first sign-off run still timed it again
 read -7.876 ns on that output, which the constraint change removes.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 Workload (a), every check but DRC, LVS, ``rtl``, coverage and mutants, with ``--record``::
 
@@ -89,7 +98,7 @@ full-buffer backward pass that the specification asks for, and its path needs se
 one-junction-per-tick limit does not bind.
 
 Figures
--------
+~~~~~~~
 
 =====================================  ==============================  ======================
 Figure                                 Release 1.0.2 layout (28bb8b0)  Release 1.1 (d6fef5a)
@@ -112,7 +121,7 @@ where the random file changed about half of them, and the chains are 3% longer. 
 the power the VDD drop of workload (b) is 0.45%, against the 2% of the specification.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make check-layout`` on the final database, each corner on its own extraction: skew 0.65 ns
 slow and 0.42 ns fast, insertion 3.23 ns, hold buffers 2.40% of the cell area, chains 1,271 to
@@ -128,13 +137,120 @@ scan_host_reset``, beside a CI run) it again gave no result within 600 s and wro
 The scan run with ``host_rst_n`` raised took 490 s under load, so the held-low run may only need
 more time (``NETSIM_TIME_LIMIT``) or may hang; which of the two was not found.
 
+Release layout (ef9d71f)
+------------------------
+
+The layout of the ``close`` stage was built with ``make eco_test`` from placement in the working
+checkout, since the shift constraints had changed after the first layout (9a56cf7), and then
+``make gds`` with the stage in place (its files as committed at ef9d71f; 20 minutes 36 seconds
+for ``close``, ``final`` and ``gds``). A fresh clone of 10003d6, whose flow inputs are the same,
+built ``make gds`` from empty folders in 2 hours 14 minutes beside it, and every file below, and
+the databases of ``eco_test`` and ``close``, came out byte for byte the same.
+
+==============================  ================================================================
+File                            SHA-256 (first 16 hex digits), both builds
+==============================  ================================================================
+``build/synth/lydney_mc.v``     40b697ee254ac44e
+``build/final/lydney_mc.v``     8aa498aa03c18c5b
+``build/final/lydney_mc.def``   c3f7a85cd32840f5
+``build/final/lydney_mc.gds``   1d7919822025d213
+==============================  ================================================================
+
+The close stage removed the same two delay cells as in the trial, ``hold13732`` and
+``hold13739`` (0.318 ns of fast-corner hold left on their paths without them), and buffered
+eight SRAM inputs: ``A_BIST_EN`` of ``point_ram0`` and ``point_ram2``, ``point_ram1``
+``A_DIN[62]`` and ``point_ram3`` ``A_DIN[56]``, ``[58]``, ``[60]``, ``[61]`` and ``[62]``. The
+incremental route ended with 0 violations and no antenna violation.
+
+Sign-off, workload (b), every check, with ``--record`` (``runs/signoff.csv``)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   OPEN  coverage     1 of 2 items passed, 44 s
+   OPEN  bench        10 of 12 items passed, 44 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  antenna      1 of 1 items passed, 135 s
+   PASS  placement    3 of 3 items passed, 150 s
+   OPEN  mutants      0 of 1 items passed, 150 s
+   PASS  grid         11 of 11 items passed, 217 s
+   PASS  parasitics   3 of 3 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  electrical   37 of 37 items passed, 232 s
+   PASS  corners      18 of 18 items passed, 242 s
+   PASS  slack        78 of 78 items passed, 245 s
+   PASS  macros       11 of 11 items passed, 319 s
+   PASS  clocks       38 of 38 items passed, 450 s
+   PASS  exceptions   3 of 3 items passed, 451 s
+   PASS  sdc          43 of 43 items passed, 452 s
+   PASS  constrained  33 of 33 items passed, 454 s
+   PASS  power        3 of 3 items passed, 713 s
+   PASS  routing      6 of 6 items passed, 729 s
+   OPEN  gatesim      12 of 16 items passed, 796 s
+   PASS  ir           2 of 2 items passed, 1010 s
+   PASS  crossings    16 of 16 items passed, 1066 s
+   PASS  rtl          6 of 6 items passed, 1153 s
+   PASS  lvs          24 of 24 items passed, 2434 s
+   PASS  drc          3 of 3 items passed, 5488 s
+   OPEN  goals        1 of 4 items passed, 0 s
+
+   SIGNOFF OPEN lydney_mc-b (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+
+Every open item is a row of ``signoff/pending``: the ``workload`` and ``planner_edge`` runs of
+``bench`` and ``gatesim`` compare against the locked cases of release 1.0.2, and coverage,
+mutants and three goals need the ``workload`` run. DRC counted no marker outside the black boxes
+(879 markers where a bond pad meets its I/O cell are not counted, as in release 1.0.1).
+
+Workload (a) against cases remade by the model of this commit, with the full-buffer path of
+c61c0f2 (``CHECKS=power,ir WORKLOAD=a scripts/remade_cases.sh``)::
+
+   PASS  power        4 of 4 items passed, 546 s
+   PASS  ir           2 of 2 items passed, 780 s
+   power total pass 86.68 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+   ir drop/VDD pass 0.79292 % (at most 1.6), 9.51 mV at wire12348 (1523.76, 2068.17)
+   ir drop/VSS pass 0.68117 % (at most 1.6), 8.17 mV at wire12348 (1523.76, 2071.05)
+
+The macro power is 20.14 mW again (1.66 mW on the earlier path), since the backward pass reads
+and writes the speed memory through the whole buffer.
+
+Figures
+~~~~~~~
+
+=====================================  ===========================  ===========================
+Figure                                 First layout (d6fef5a)       Release layout (ef9d71f)
+=====================================  ===========================  ===========================
+setup, worst mode, slow corner         -0.034 ns (1 endpoint)       +0.212 ns
+hold, worst mode and corner            +0.069 ns                    +0.063 ns
+port skew, worst                       0.278 ns                     0.313 ns
+cells, buffers and ties aside          59,536 (61,553 synth)        59,536 (61,553 synth)
+cell area                              1.339 mm2                    1.342 mm2
+wire length                            5.28 m                       5.28 m
+excepted endpoints                     42,953                       42,953
+power, workload (a), remade cases      67.22 mW (short path)        86.68 mW (full-buffer path)
+VDD drop, workload (a)                 0.60%                        0.79% (9.51 mV)
+power, workload (b)                    56.51 mW                     56.62 mW
+VDD drop, workload (b)                 0.36%                        0.36% (4.31 mV)
+=====================================  ===========================  ===========================
+
+Own checks on the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make check-layout``: skew 0.65 ns slow and 0.38 ns fast, insertion 3.28 ns, hold buffers
+  2.57% of the cell area, chains 1,271 to 1,279 flops (0.63%), ``adc_sclk`` 8.02 ns and
+  ``enc_sclk`` 8.06 ns pad to pad, 0 failed. Its self-test failed on every bad input.
+* ``make check-netlist``: ``NETSIM PASS all``, 6 of 6. The scan run with ``host_rst_n`` held low
+  took 389 s beside the sign-off run, and 476 s alone on the first layout's netlist, where it had
+  timed out twice at the old limit of 600 s; the limit is now 1,800 s. Its self-test caught all
+  8 bad cases.
+* ``make views`` and its self-test: 0 failed, and the broken copy was rejected.
+* CI on a clean clone of 7bd2feb with an empty ``HOME``: 7 passed, 0 failed, 16 minutes.
+
 Open
 ----
 
-* The setup miss and the two slew misses need an ECO of the routed database.
-* Workload (a) power and drop are not judged on the committed cases, and its path no longer
-  makes full-buffer backward passes.
-* The held-low scan run of ``make check-netlist`` timed out.
-* DRC, LVS, ``rtl``, coverage and mutants did not run on this layout, and neither did the
-  self-tests of the own checks or ``make views``.
-* The release run in a fresh clone has not been made.
+* The locked top-level cases (``tests/cases/workload_*.hex``, ``edge_*.hex``) hold the compares
+  of the release 1.0.2 model, so ``bench``, ``gatesim``, coverage, mutants and three goals stay
+  in ``signoff/pending``. Against cases remade by ``model/make_cases.py`` they pass
+  (``rtl_mends_1_1.rst``). The locked files need to be made again from that generator.
+* ``runs/signoff.csv`` holds the figures of these runs; its workload (a) rows carry no bench or
+  power figures of release 1.1, for the reason above.

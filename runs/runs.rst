@@ -53,11 +53,14 @@ repeatable_build        b27d14e    final, flow's corner   +0.033     0          
 (two builds equal)
 repeatable_build        28bb8b0    sign-off run, no DRC   +0.358     0          +0.043     0         n/a    1.30
 (two builds equal)                 or LVS, recorded
-release_1_1 (first     d6fef5a    sign-off runs without  -0.034     -0.034     +0.069     0         (5)    1.34
+release_1_1 (first      d6fef5a    sign-off runs without  -0.034     -0.034     +0.069     0         (5)    1.34
 layout)                            DRC and LVS
-closing_eco_1_1        ef9d71f    close stage on the     +0.253     0          +0.069     0         0 (1)  1.34
+closing_eco_1_1         ef9d71f    close stage on the     +0.253     0          +0.069     0         0 (1)  1.34
 (trial)                            d6fef5a layout, sign-
                                    off slack/electrical
+release_1_1             ef9d71f    sign-off run (b),      +0.212     0          +0.063     0         pass   1.34
+(release layout, two               every check; OPEN on
+builds equal)                      pending items only
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,

@@ -9,27 +9,26 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.1 is laid out once and is not signed off.** It mends four defects of the release
-1.0.2 RTL, each shown by a test that fails on 1.0.2 (`runs/rtl_mends_1_1.rst`): a `host_rst_n`
-that meets a `host_clk` edge could leave the host FIFO's write pointer pair inconsistent,
-`host_rst_n` cleared two scan registers in test mode, the forward pass broke the jerk limit and
-could stop for 254 ticks after a clamp, and weights below 1.0 lost the setpoint (every axis 0 at
-a weight of 2 LSB). The set is now valid 111 cycles after the tick. Workload (b) is now the scan
-shift of the heaviest-ranked pattern, `toggle_01`, where the earlier runs used random data.
+**Release 1.1 is laid out and signed off on every check that its RTL can meet; it ends `SIGNOFF
+OPEN`, not `SIGNOFF PASS`.** It mends four defects of the release 1.0.2 RTL, each shown by a test
+that fails on 1.0.2 (`runs/rtl_mends_1_1.rst`): a `host_rst_n` that meets a `host_clk` edge could
+leave the host FIFO's write pointer pair inconsistent, `host_rst_n` cleared two scan registers in
+test mode, the forward pass broke the jerk limit and could stop for 254 ticks after a clamp, and
+weights below 1.0 lost the setpoint (every axis 0 at a weight of 2 LSB). The set is now valid 111
+cycles after the tick. Workload (b) is now the scan shift of the heaviest-ranked pattern,
+`toggle_01`.
 
-The first layout of 1.1 (d6fef5a, `make gds` in the working checkout, `runs/release_1_1.rst`)
-passed sign-off's size, structure, equivalence, grid, routing, antenna, crossings, clocks, sdc,
-constrained and exceptions checks, with hold +0.069 ns, port skew 0.278 ns and 42,953 excepted
-endpoints. Three items miss and need an ECO of the routed database: one setup endpoint in the
-planner at -0.034 ns, behind a delay cell of the test-mode hold repair, and two SRAM data pins of
-`point_ram3` 1.7 ps over their slew limit. Workload (b) drew 56.51 mW with a VDD drop of 0.36%.
-Workload (a) cannot be judged on the committed top-level cases, which come from the sign-off lock
-and hold the compares of the 1.0.2 model. With the cases remade by the 1.1 model it drew
-67.22 mW with a VDD drop of 0.60%, but the one-junction-per-tick limit of the new backward pass
-makes that path's passes stop after two junctions, where they walked up to 999 before, so it no
-longer is the full-buffer backward pass that the workload must be. DRC, LVS, `rtl`, coverage and
-mutants did not run on this layout, and no release run was made. Every sign-off miss stands in
-`signoff/pending`, and one netlist scan run of the own checks timed out (below).
+The release layout (ef9d71f, `runs/release_1_1.rst`) was built in the working checkout and from
+empty folders in a fresh clone, with the same GDS to the byte. A `close` stage on the routed
+database removed the two delay cells that made the first layout miss setup and buffered the SRAM
+inputs whose slew was near its limit (`runs/closing_eco_1_1.rst`). Sign-off of workload (b) ran
+every check: 24 passed, DRC, LVS, `rtl`, equivalence, crossings, electrical and slack among them,
+with setup +0.212 ns, hold +0.063 ns, 56.62 mW and a VDD drop of 0.36%. Open stay only `bench`,
+`gatesim`, coverage, mutants and three goals, all in `signoff/pending`: the committed top-level
+cases come from the sign-off lock and hold the compares of the 1.0.2 model, which the mended
+forward pass and weight scaling no longer give. Against cases remade by `model/make_cases.py`
+they pass, and workload (a), on a path that again makes full-buffer backward passes, drew
+86.68 mW with a VDD drop of 0.79%.
 
 **Earlier releases.** Release 1.0.2 (layout of 28bb8b0) was built twice byte for byte
 (`runs/repeatable_build.rst`) and never given its release run. Release 1.0.1 (ca576a3) ended
@@ -39,46 +38,46 @@ mutants did not run on this layout, and no release run was made. Every sign-off 
 
 ![Routed layout](runs/routed_layout_1_1.png)
 
-Routed layout of the first release 1.1 build (d6fef5a, `flow/picture.tcl`): cells coloured by unit, the six SRAM macros in
+Routed layout of release 1.1 (ef9d71f, `flow/picture.tcl`): cells coloured by unit, the six SRAM macros in
 three rows, and the clock trunks up the middle channel. The placed cells by unit against the
 planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
-Figures are from the first layout of release 1.1 (`runs/release_1_1.rst`): sign-off figures from
-its runs with `--only`, own checks from its `make check-layout`. Sign-off timing is with extracted
-parasitics, maximum RC at the slow corner and minimum RC at the fast one, and 5% OCV. Where a check
-did not run on that layout, the table says so.
+Figures are from the release 1.1 layout (`runs/release_1_1.rst`): sign-off figures from its run of
+workload (b) with every check, own checks from `make check-layout` and `make check-netlist` on the
+same build. Sign-off timing is with extracted parasitics, maximum RC at the slow corner and
+minimum RC at the fast one, and 5% OCV.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns | -0.034 ns at one planner endpoint (func, capture, bist, slow corner); every other endpoint met | sign-off `slack` | open, ECO |
-| Hold | 0 ns | +0.069 ns at the fast corner (shift, capture) | sign-off `slack` | met |
+| Core clock, setup | 10 ns | +0.212 ns (func, capture, bist, slow corner) | sign-off `slack` | met |
+| Hold | 0 ns | +0.063 ns at the fast corner (capture) | sign-off `slack` | met |
 | Setpoint delivery | 128 cycles | 111 cycles, in the run against remade cases | bench `test=workload`, sign-off `goals` | open: the committed cases are 1.0.2's |
 | ADC-to-PWM latency at one lane | 112 cycles | 84 cycles, in the run against remade cases | sign-off `goals` | open: as above |
 | Servo lanes | 1 to 3 | 1 | `rtl/lmc_pkg.sv` | met |
 | BIST | done, no fail | `bist_done` at edge 10,250 | bench `test=bist` | met |
 | Cells | 64,000 | 59,536, buffers and ties aside (61,553 after synthesis) | sign-off `size` | met |
 | Die area | 9,240,000 um2 | 9,236,980 um2 (3,039.36 x 3,039.12 um) | sign-off figure | met |
-| Core utilization | 52% planned | 54.6% cells and macros | sign-off figure | report |
+| Core utilization | 52% planned | 54.7% cells and macros | `make check-layout` | report |
 | Scan chains | 8, within 5% | 1,271 to 1,279 flops (0.63%) | `make check-layout`, `make check-floorplan` | met |
-| Clock skew across groups | 0.8 ns | 0.65 ns slow, 0.42 ns fast, each on its own extraction | `make check-layout` | met |
-| Clock insertion from the pad | 3.5 ns | 3.23 ns at the slow corner | `make check-layout` | met |
-| Hold buffers | 8% of cell area | 2.40% | `make check-layout` | met |
-| Serial clocks pad to pad | 12 ns | 8.02 ns (`adc_sclk`), 8.05 ns (`enc_sclk`) | `make check-layout` | met |
-| Clock slew, port skew | 150 ps at typical, 0.5 ns | within the limits, port skew 0.278 ns at worst | sign-off `clocks` | met |
-| Slew, load and fanout | Liberty and SDC | two `point_ram3` data pins 1.7 ps over at the slow corner | sign-off `electrical` | open, ECO |
-| Static IR drop, workload (a) | 1.6% | VDD 0.60% (7.18 mV), VSS 0.51% (6.08 mV), 67.22 mW, against remade cases on a path that no longer makes full-buffer passes | sign-off `ir`, `power` | open |
-| Static IR drop, workload (b) | 1.6% | VDD 0.36% (4.31 mV), VSS 0.29% (3.50 mV); 56.51 mW, scan shift of `toggle_01` | sign-off `-D workload=b`: `ir`, `power` | met |
+| Clock skew across groups | 0.8 ns | 0.65 ns slow, 0.38 ns fast, each on its own extraction | `make check-layout` | met |
+| Clock insertion from the pad | 3.5 ns | 3.28 ns at the slow corner | `make check-layout` | met |
+| Hold buffers | 8% of cell area | 2.57% | `make check-layout` | met |
+| Serial clocks pad to pad | 12 ns | 8.02 ns (`adc_sclk`), 8.06 ns (`enc_sclk`) | `make check-layout` | met |
+| Clock slew, port skew | 150 ps at typical, 0.5 ns | 93 ps, port skew 0.313 ns at worst | sign-off `clocks` | met |
+| Slew, load and fanout | Liberty and SDC | passed, 37 items | sign-off `electrical` | met |
+| Static IR drop, workload (a) | 1.6% | VDD 0.79% (9.51 mV), VSS 0.68% (8.17 mV), 86.68 mW, against remade cases | `scripts/remade_cases.sh` with `CHECKS=power,ir` | open: committed cases |
+| Static IR drop, workload (b) | 1.6% | VDD 0.36% (4.31 mV), VSS 0.29% (3.52 mV); 56.62 mW, scan shift of `toggle_01` | sign-off `-D workload=b`: `ir`, `power` | met |
 | Equivalence, structure | proved, none unlisted | passed | sign-off `equiv`, `structure` | met |
 | Crossings | every crossing listed | passed, 16 items | sign-off `crossings` | met |
 | Routing, antennas, grid | no violation | passed | sign-off `routing`, `antenna`, `grid` | met |
+| RTL lint, DRC, LVS | clean, match | passed (DRC 3 items, LVS 24) | sign-off `rtl`, `drc`, `lvs` | met |
 | Reset domains of `host_rst_n` | no register decides a link reset by itself | passed | `make check-reset-domains` | met |
 | Mutants, coverage | 85% and 70%; 90% | passed against remade cases, 7 survivors (`runs/rtl_mends_1_1.rst`) | sign-off `mutants`, `coverage` | open: committed cases |
 | Gate simulation | passes | 12 of 16 runs; the `workload` and `planner_edge` runs fail on the 1.0.2 compares | sign-off `gatesim` | open |
-| Netlist scan, capture, BIST, reset | bit for bit, no unknown output | scan with `host_rst_n` raised, capture with it high and held low (10,199 bits, 0 mismatches), BIST and reset passed on the final netlist; the scan run with `host_rst_n` held low gave no result within its 600 s, twice, the second time beside only a CI run | `make check-netlist` | open |
-| RTL lint, DRC, LVS | clean, match | not run on this layout | sign-off `rtl`, `drc`, `lvs` | not run |
-| Record | within 2% of `runs/signoff.csv` | `runs/signoff.csv` still holds the 1.0.2 layout | sign-off `record` | open |
+| Netlist scan, capture, BIST, reset | bit for bit, no unknown output | 6 of 6 runs passed on the final netlist, scan and capture also with `host_rst_n` held low (10,199 bits, 0 mismatches) | `make check-netlist` | met |
+| Record | within 2% of `runs/signoff.csv` | written by this run (workload (b)) | sign-off `record` | report |
 
 The run table is in `runs/runs.rst`, and each run that decided something has a record there.
 
@@ -113,16 +112,16 @@ It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mu
 testbenches, the reset-domain check of `host_rst_n` (`make check-reset-domains`), the
 shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It took 18 minutes 40 seconds on a clean clone of d6fef5a (7 passed, 0 failed) beside a
-layout build. The unit testbenches include the forward-pass profile checks and the setpoint
+database. It took 16 minutes on a clean clone of 7bd2feb with an empty `HOME` (7 passed, 0
+failed) beside a sign-off run. The unit testbenches include the forward-pass profile checks and the setpoint
 accuracy checks, on the reference models and on the RTL.
 
 The committed top-level cases come from the sign-off lock and hold the compares of the release
 1.0.2 model, so `bench` fails its `workload` and `planner_edge` runs, and `coverage` and `mutants`
 with them, under rows of `signoff/pending`. `scripts/remade_cases.sh` copies the committed tree
 to `build/remade_cases/tree`, remakes the cases there with `model/make_cases.py` and runs
-`signoff run --only bench,coverage,mutants` in the copy (`runs/rtl_mends_1_1.rst`). It is not part
-of CI.
+`signoff run --only bench,coverage,mutants` in the copy (`runs/rtl_mends_1_1.rst`). With
+`CHECKS=power,ir` it judges workload (a) on the build's layout instead. It is not part of CI.
 
 The whole hand-off is:
 
