@@ -9,8 +9,8 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.1 is laid out and signed off on every check that its RTL can meet; it ends `SIGNOFF
-OPEN`, not `SIGNOFF PASS`.** It mends four defects of the release 1.0.2 RTL, each shown by a test
+**Release 1.1 is laid out and passes every sign-off check but those that run the locked top-level
+cases; it ends `SIGNOFF OPEN`, not `SIGNOFF PASS`, so it is not signed off.** It mends four defects of the release 1.0.2 RTL, each shown by a test
 that fails on 1.0.2 (`runs/rtl_mends_1_1.rst`): a `host_rst_n` that meets a `host_clk` edge could
 leave the host FIFO's write pointer pair inconsistent, `host_rst_n` cleared two scan registers in
 test mode, the forward pass broke the jerk limit and could stop for 254 ticks after a clamp, and
@@ -19,7 +19,8 @@ cycles after the tick. Workload (b) is now the scan shift of the heaviest-ranked
 `toggle_01`.
 
 The release layout (ef9d71f, `runs/release_1_1.rst`) was built in the working checkout and from
-empty folders in a fresh clone, with the same GDS to the byte. A `close` stage on the routed
+empty folders in a fresh clone, with the same GDS to the byte. It is a new run from synthesis, not an ECO
+of the 1.0.2 database, so no ECO script or metal patch of 1.0.2 is kept. A `close` stage on the routed
 database removed the two delay cells that made the first layout miss setup and buffered the SRAM
 inputs whose slew was near its limit (`runs/closing_eco_1_1.rst`). Sign-off of workload (b) ran
 every check: 24 passed, DRC, LVS, `rtl`, equivalence, crossings, electrical and slack among them,
