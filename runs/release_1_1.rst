@@ -201,6 +201,17 @@ Every open item is a row of ``signoff/pending``: the ``workload`` and ``planner_
 mutants and three goals need the ``workload`` run. DRC counted no marker outside the black boxes
 (879 markers where a bond pad meets its I/O cell are not counted, as in release 1.0.1).
 
+Sign-off, workload (a), every check, with ``--record``, after (b) on the same build (79 minutes)::
+
+   PASS  drc          3 of 3 items passed, 4712 s
+   PASS  lvs          24 of 24 items passed, 2346 s
+   PASS  slack        78 of 78 items passed, 233 s
+   OPEN  power        0 of 1 items passed, 600 s
+   OPEN  ir           0 of 1 items passed, 606 s
+   SIGNOFF OPEN lydney_mc-a (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+
+Its power and drop items are open for the same reason as ``bench``, under their pending rows.
+
 Workload (a) against cases remade by the model of this commit, with the full-buffer path of
 c61c0f2 (``CHECKS=power,ir WORKLOAD=a scripts/remade_cases.sh``)::
 
@@ -252,5 +263,6 @@ Open
   of the release 1.0.2 model, so ``bench``, ``gatesim``, coverage, mutants and three goals stay
   in ``signoff/pending``. Against cases remade by ``model/make_cases.py`` they pass
   (``rtl_mends_1_1.rst``). The locked files need to be made again from that generator.
-* ``runs/signoff.csv`` holds the figures of these runs; its workload (a) rows carry no bench or
-  power figures of release 1.1, for the reason above.
+* ``runs/signoff.csv`` holds the figures that the two runs wrote (17 for (b), 16 for (a)). The
+  figures of the ``workload`` run (setpoint and ADC-to-PWM cycles, its window) and the power of
+  workload (a) are not among them, for the reason above.

@@ -29,7 +29,8 @@ with setup +0.212 ns, hold +0.063 ns, 56.62 mW and a VDD drop of 0.36%. Open sta
 cases come from the sign-off lock and hold the compares of the 1.0.2 model, which the mended
 forward pass and weight scaling no longer give. Against cases remade by `model/make_cases.py`
 they pass, and workload (a), on a path that again makes full-buffer backward passes, drew
-86.68 mW with a VDD drop of 0.79%.
+86.68 mW with a VDD drop of 0.79%. Sign-off of workload (a) on the same layout also ran every check
+and ended `SIGNOFF OPEN` with 22 passed, its power and drop open for the same reason.
 
 **Earlier releases.** Release 1.0.2 (layout of 28bb8b0) was built twice byte for byte
 (`runs/repeatable_build.rst`) and never given its release run. Release 1.0.1 (ca576a3) ended
@@ -78,7 +79,7 @@ minimum RC at the fast one, and 5% OCV.
 | Mutants, coverage | 85% and 70%; 90% | passed against remade cases, 7 survivors (`runs/rtl_mends_1_1.rst`) | sign-off `mutants`, `coverage` | open: committed cases |
 | Gate simulation | passes | 12 of 16 runs; the `workload` and `planner_edge` runs fail on the 1.0.2 compares | sign-off `gatesim` | open |
 | Netlist scan, capture, BIST, reset | bit for bit, no unknown output | 6 of 6 runs passed on the final netlist, scan and capture also with `host_rst_n` held low (10,199 bits, 0 mismatches) | `make check-netlist` | met |
-| Record | within 2% of `runs/signoff.csv` | written by this run (workload (b)) | sign-off `record` | report |
+| Record | within 2% of `runs/signoff.csv` | written by the runs of both workloads on this layout | sign-off `record` | report |
 
 The run table is in `runs/runs.rst`, and each run that decided something has a record there.
 
