@@ -265,7 +265,7 @@ A pass stops at the first of two points.
 * A value comes out equal to the stored one, at or below the newest junction of the previous pass. Junctions above it still hold values from the previous lap of the ring.
 * The junction after the one the forward pass has committed to, which is the start junction of the executing segment, has been written.
 
-An exact stop is a junction whose planned v2 is 0, which VLIM2 = 0 or a next segment of length 0 gives, because the planner reads only the segment word.
+An exact stop is a junction whose planned v2 is 0, which VLIM2 = 0 gives, because the planner reads only the segment word.
 
 Forward pass
 ~~~~~~~~~~~~

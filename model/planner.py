@@ -5,8 +5,8 @@ setpoint tick runs one forward step. The RTL gives the same results as long as a
 still running when the forward step reads its junction (the testbench keeps them apart, except
 in the case where the two meet on purpose in one cycle).
 
-A junction is an exact stop when its planned v2 is 0, which VLIM2 = 0 or a next segment of length
-0 gives. The planner never sees the point flags. The assertions in the forward step hold the value ranges that the RTL datapath widths
+An exact stop is a junction whose planned v2 is 0, which VLIM2 = 0 gives, because the planner
+reads only the segment word. The planner never sees the point flags. The assertions in the forward step hold the value ranges that the RTL datapath widths
 rely on.
 """
 

@@ -220,8 +220,8 @@ module lmc_host_link (
   assign pop = byte_valid && byte_ready;
   assign load = link_state == LINK_RUN && !bist_mode && !fifo_empty && (!out_valid || pop);
 
-  // The flush waits two cycles after the request is seen, because the last write pointer step
-  // can reach the core one cycle after the request.
+  // The request follows the last write pointer step by at least one host_clk edge through
+  // synchronizers of the same depth, so the synchronized pointer is final when the request is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_state <= LINK_RUN;
