@@ -220,11 +220,10 @@ unit-cells:
 	cat $(BUILD)/unit_cells/unit_cells.rst
 
 # WORKLOAD (B) SHIFT PATTERN
-# The heaviest-ranked candidate at 1,240 rounds, the length of the locked pattern and the longest
-# chain of release 1.0.2. The chains of release 1.1 are up to 1,279 flops (doc/pinout.rst).
+# The heaviest-ranked candidate at 1,279 rounds, the longest scan chain (doc/pinout.rst).
 .PHONY: shift-pattern
 shift-pattern:
-	python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1240 \
+	python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1279 \
 	  --out tests/cases/shift_pattern.hex
 
 # CI

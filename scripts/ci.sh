@@ -29,12 +29,12 @@ signoff_run() {
   grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
 }
 
-# The committed workload (b) pattern must be the ranking's own output at its 1,240 rounds. The
-# same compare must tell a pattern ranked at another length from it.
+# The committed workload (b) pattern must be the ranking's own output at 1,279 rounds, the longest
+# scan chain. The same compare must tell a pattern ranked at another length from it.
 ranking_self_test() {
-  python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1240 \
-    --expect-first toggle_01 --out "$build/shift_pattern_1240.hex" || return 1
-  cmp tests/cases/shift_pattern.hex "$build/shift_pattern_1240.hex" || return 1
+  python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1279 \
+    --expect-first toggle_01 --out "$build/shift_pattern_1279.hex" || return 1
+  cmp tests/cases/shift_pattern.hex "$build/shift_pattern_1279.hex" || return 1
   python3 scripts/rank_shift_patterns.py tests/cases/shift_candidates.txt --length 1000 \
     --out "$build/shift_pattern_1000.hex" > /dev/null || return 1
   ! cmp -s tests/cases/shift_pattern.hex "$build/shift_pattern_1000.hex" || return 1

@@ -118,13 +118,6 @@ database. It took 16 minutes on a clean clone of 7bd2feb with an empty `HOME` (7
 failed) beside a sign-off run. The unit testbenches include the forward-pass profile checks and the setpoint
 accuracy checks, on the reference models and on the RTL.
 
-The committed top-level cases come from the sign-off lock and hold the compares of the release
-1.0.2 model, so `bench` fails its `workload` and `planner_edge` runs, and `coverage` and `mutants`
-with them, under rows of `signoff/pending`. `scripts/remade_cases.sh` copies the committed tree
-to `build/remade_cases/tree`, remakes the cases there with `model/make_cases.py` and runs
-`signoff run --only bench,coverage,mutants` in the copy (`runs/rtl_mends_1_1.rst`). With
-`CHECKS=power,ir` it judges workload (a) on the build's layout instead. It is not part of CI.
-
 The whole hand-off is:
 
     make signoff
