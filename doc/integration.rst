@@ -39,8 +39,9 @@ drivers draw from the ring.
 The IR budget is the specification's. It allows a static drop of at most 2% on each core rail at
 1.25 times the power of each of two workloads, (a) a full-buffer backward pass with the
 interpolator and every lane running and (b) scan shift of the heaviest-ranked pattern with random
-fill. That pattern is ``toggle_01``, which shifts 0xaa and 0x55 in turn into the eight chains, so
-every chain's scan-in changes at every shift (``tests/cases/shift_pattern.hex``). Static drop scales with current, so sign-off holds the drop at the workload's own power to
+fill. That pattern is ``toggle_01``, ranked at 1,279 flops, the longest chain, which shifts 0xaa
+and 0x55 in turn into the eight chains for 1,279 rounds, so every chain's scan-in changes at
+every shift (``tests/cases/shift_pattern.hex``). Static drop scales with current, so sign-off holds the drop at the workload's own power to
 1.6%, as derived in :doc:`specification`. The chip is one level, so the whole budget belongs to it,
 from the bond pads inwards. A package or board that adds its own drop must be budgeted on top of
 it. The I/O supplies are not analysed.
@@ -419,6 +420,42 @@ What the views leave out
 * The GDS is compared with the flow's GDS only. Its DRC and LVS belong to sign-off.
 * The SDC views hold the constraints of the checkout in which ``make views`` runs, which can be
   newer than the database.
+
+State of release 1.1
+--------------------
+
+Release 1.1 is the layout of ef9d71f (record ``runs/release_1_1.rst``). ``make signoff`` at
+b231726, in the checkout whose stages were built at ef9d71f, ran the sign-off command with every
+check and ``--record`` on both workloads, and both ended ``SIGNOFF PASS`` with 29 checks passed
+and ``signoff/pending`` empty; the project's own checks beside them ended ``signoff: 0 steps
+failed``. Workload (a) is the testbench run ``workload`` on the committed top-level cases, and
+workload (b) the ``shift`` run of ``toggle_01`` at 1,279 rounds. Timing is with extracted
+parasitics and 5% OCV, at the slow corner with maximum RC and at the fast corner with minimum RC.
+
+=============================  ===================  ============================================================  ======
+Item                           Limit                Sign-off runs of b231726 on the layout of ef9d71f             Status
+=============================  ===================  ============================================================  ======
+setup, func, bist and capture  0 ns                 +0.212 ns in each of the three                                met
+setup, shift                   0 ns                 +1.482 ns                                                     met
+hold, every mode               0 ns                 +0.063 ns fast (capture and shift), +0.234 ns slow            met
+clock skew across all groups   0.8 ns               0.65 ns slow, 0.38 ns fast (``make check-layout``)            met
+clock insertion from the pad   3.5 ns               3.28 ns (``make check-layout``)                               met
+hold buffers                   8% of cell area      2.57% (``make check-layout``)                                 met
+clock slew, typical corner     150 ps               93 ps at worst; port skew 0.313 ns                            met
+slew, load and fanout          Liberty and SDC      37 items passed                                               met
+setpoint delivery              128 cycles           111 cycles (testbench run ``workload``)                       met
+ADC-to-PWM latency, one lane   112 cycles           84 cycles (testbench run ``workload``)                        met
+BIST                           done, no fail        ``bist_done`` at edge 10,250, ``bist_fail`` low               met
+static IR drop                 1.6% per rail        (a) VDD 0.79%, VSS 0.68% at 86.68 mW                          met
+                                                    (b) VDD 0.36%, VSS 0.30% at 57.63 mW
+scan chains                    8, within 5%         1,271 to 1,279 flops (0.63%), lengths in :doc:`pinout`        met
+utilization                    52%, planned         54.7% of the core in cells and macros                         report
+routing, antennas, LVS         clean, match         no violation, LVS 24 items                                    met
+DRC                            kit deck, no waiver  3 items passed                                                met
+gate-level testbench runs      pass                 16 of 16 on the synthesized and final netlists                met
+mutants, coverage              85% and 70%; 90%     86.7% and 85%; lines 95.9%, branches 92.3%                    met
+netlist scan, BIST and reset   pass                 6 of 6, and every bad case of their self-test caught          met
+=============================  ===================  ============================================================  ======
 
 State of release 1.0
 --------------------

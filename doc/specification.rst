@@ -563,25 +563,23 @@ Two workloads are analysed, both runs of the top-level testbench whose activity 
 * Workload (a) is a full-buffer backward pass with the interpolator and every lane running, in functional mode. The testbench run ``workload`` sends 1,020 points, 64 before motion starts and the rest while motion and the servo run, so that the backward pass never rests and its last passes walk nearly the whole buffer. The segments are 1 to 7 PU long up to point 44, which the forward pass does not pass in the run, and 1,031 to 2,039 PU from there on, where no passing limit holds a junction. Every new point therefore raises the junctions of all the long segments, and in the reference model (``model/make_cases.py``) the last pass walks 976 junctions and the 1,017 passes walk 476,855 in all. It marks a window of 20 half carriers (400 us).
 * Workload (b) is scan shift of the heaviest candidate pattern with random fill, in shift mode, which is ``toggle_01``. The testbench run ``shift`` applies the pattern one byte per round on ``host_data`` and marks its window.
 
-The table gives the results on the release 1.1 layout (commit ef9d71f, run record "Release 1.1 layout").
+The table gives the results on the release 1.1 layout (commit ef9d71f) from the sign-off runs of both workloads at b231726, on the committed cases (run record "Release 1.1 layout", section "Sign-off on the committed cases").
 The power is the sign-off power check's total at the typical corner.
 The last column scales the VDD drop to 1.25 times the power, for comparison with the 2% of the specification.
-Workload (a) was measured against top-level cases remade by the release 1.1 model (``CHECKS=power,ir scripts/remade_cases.sh``), since the committed ones hold the compares of release 1.0.2.
 
 ========  =====  ===================================  ========  ===============  ===============  ========================
 Workload  Mode   Activity                             Power     Worst drop, VDD  Worst drop, VSS  VDD drop at 1.25 x power
 ========  =====  ===================================  ========  ===============  ===============  ========================
 a         func   testbench run ``workload``, seed 1,  86.68 mW  9.51 mV, 0.79%   8.17 mV, 0.68%   0.99%
                  520,135 to 920,135 ns
-b         shift  testbench run ``shift``, seed 7,     56.62 mW  4.31 mV, 0.36%   3.52 mV, 0.29%   0.45%
-                 ``toggle_01``, 115 to 49,725 ns
+b         shift  testbench run ``shift``, seed 7,     57.63 mW  4.37 mV, 0.36%   3.56 mV, 0.30%   0.46%
+                 ``toggle_01``, 115 to 51,285 ns
 ========  =====  ===================================  ========  ===============  ===============  ========================
 
 The candidate shift patterns are ranked by the weighted transition count of their scan-in vectors, since the vector with the highest weighted transitions gives the peak scan-in power (Test Data Compression and Power Reduction Using Similarity Based Reordering Technique for Wireless Systems, Section 3.7).
 For a chain vector of length l, with bit 1 shifted in first, each transition between bits j and j+1 is weighted by l - j, and the count of a pattern is the sum over the eight chains.
-``scripts/rank_shift_patterns.py`` ranks the candidates in ``tests/cases/shift_candidates.txt`` at 1,240 flops, the longest chain of release 1.0.2, and writes the heaviest with its random fill.
-The chains of release 1.1 are 1,271 to 1,279 flops (:doc:`pinout`), so a load takes up to 39 more shifts than the pattern has rounds, and the pattern keeps its 1,240 rounds because the file is locked.
-``toggle_01`` ranks first with 6,145,440 weighted transitions (``random_fill`` is third with 3,093,319), and ``make shift-pattern`` writes it to ``tests/cases/shift_pattern.hex`` as 0xaa and 0x55 in turn, which changes every chain's scan-in on every shift.
+``scripts/rank_shift_patterns.py`` ranks the candidates in ``tests/cases/shift_candidates.txt`` at 1,279 flops, the longest chain (:doc:`pinout`), and writes the heaviest with its random fill, so the pattern has one round for each shift that loads the longest chain.
+``toggle_01`` ranks first with 6,538,248 weighted transitions (``random_fill`` is third with 3,285,812), and ``make shift-pattern`` writes it to ``tests/cases/shift_pattern.hex`` as 1,279 rounds of 0xaa and 0x55 in turn, which changes every chain's scan-in on every shift.
 The testbench run ``shift`` shifts that file, and CI checks that the committed file is the ranking's output.
 
 Scan and clock tree

@@ -4,9 +4,11 @@ Release 1.1 layout
 The release 1.1 RTL (``rtl_mends_1_1.rst``) was laid out twice. The first layout (d6fef5a) missed
 one setup endpoint and two SRAM slews, which the ``close`` stage (``closing_eco_1_1.rst``) now
 mends on the routed database. The release layout (ef9d71f, below) was built from placement in the
-working checkout and from an empty folder in a fresh clone, byte for byte the same, and signed
-off on both workloads with every check. It ends ``SIGNOFF OPEN``: only the items that run the
-locked top-level cases of release 1.0.2 stay open.
+working checkout and from an empty folder in a fresh clone, byte for byte the same. Its first
+sign-off runs ended ``SIGNOFF OPEN``, open only on the items that ran the top-level cases then
+committed, which held the compares of release 1.0.2. With the cases of ``model/make_cases.py``
+and the workload (b) pattern ranked at 1,279 flops (b231726), ``make signoff`` ended ``SIGNOFF
+PASS`` on both workloads with every check (last section).
 
 First layout (d6fef5a)
 ----------------------
@@ -213,7 +215,7 @@ Sign-off, workload (a), every check, with ``--record``, after (b) on the same bu
 Its power and drop items are open for the same reason as ``bench``, under their pending rows.
 
 Workload (a) against cases remade by the model of this commit, with the full-buffer path of
-c61c0f2 (``CHECKS=power,ir WORKLOAD=a scripts/remade_cases.sh``)::
+c61c0f2 (``CHECKS=power,ir WORKLOAD=a scripts/remade_cases.sh``, a script removed at b231726)::
 
    PASS  power        4 of 4 items passed, 546 s
    PASS  ir           2 of 2 items passed, 780 s
@@ -256,13 +258,105 @@ Own checks on the release layout
 * ``make views`` and its self-test: 0 failed, and the broken copy was rejected.
 * CI on a clean clone of 7bd2feb with an empty ``HOME``: 7 passed, 0 failed, 16 minutes.
 
+Sign-off on the committed cases (b231726)
+------------------------------------------
+
+At b231726 the top-level cases ``tests/cases/workload_*.hex`` and ``edge_*.hex`` are the output of
+``model/make_cases.py`` of release 1.1 (the same files as the copies that the earlier runs above
+remade), and ``tests/cases/shift_pattern.hex`` is the ranking's output at 1,279 flops, the
+longest chain: 1,279 rounds of 0xaa and 0x55. ``toggle_01`` ranks first at that length with
+6,538,248 weighted transitions (``random_fill`` third with 3,285,812), where the earlier pattern
+had 1,240 rounds, the longest chain of release 1.0.2, and loaded the chains up to 39 shifts
+short. Every row of ``signoff/pending`` named a run on the 1.0.2 compares, so the file is empty.
+No RTL, constraint or flow input changed: ``make gds`` remade only synthesis, for a comment in
+``rtl/lmc_host_link.sv``, and its netlist was the same, so no later stage ran and the GDS is
+still ``1d7919822025d213``.
+
+``SIGNOFF_ARGS=--record make signoff`` ran in the working checkout from 00:58 to 04:00 UTC:
+workload (a) in 85 minutes, then workload (b) in 95 minutes, with the own checks beside them
+(``signoff: 0 steps failed``). Workload (b), every check, with ``--record``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  bench        12 of 12 items passed, 34 s
+   PASS  structure    6 of 6 items passed, 37 s
+   PASS  placement    3 of 3 items passed, 64 s
+   PASS  antenna      1 of 1 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 229 s
+   PASS  grid         11 of 11 items passed, 265 s
+   PASS  parasitics   3 of 3 items passed, 271 s
+   PASS  electrical   37 of 37 items passed, 279 s
+   PASS  corners      18 of 18 items passed, 292 s
+   PASS  slack        78 of 78 items passed, 294 s
+   PASS  macros       11 of 11 items passed, 456 s
+   PASS  clocks       38 of 38 items passed, 576 s
+   PASS  exceptions   3 of 3 items passed, 577 s
+   PASS  sdc          43 of 43 items passed, 578 s
+   PASS  constrained  33 of 33 items passed, 588 s
+   PASS  gatesim      16 of 16 items passed, 912 s
+   PASS  routing      6 of 6 items passed, 939 s
+   PASS  power        3 of 3 items passed, 959 s
+   PASS  crossings    16 of 16 items passed, 1041 s
+   PASS  ir           2 of 2 items passed, 1184 s
+   PASS  rtl          6 of 6 items passed, 1271 s
+   PASS  mutants      2 of 2 items passed, 1489 s
+   PASS  lvs          24 of 24 items passed, 2461 s
+   PASS  drc          3 of 3 items passed, 5476 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lydney_mc-b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Workload (a) passed the same 29 checks (DRC 5,087 s, LVS 2,380 s) and ended
+``SIGNOFF PASS lydney_mc-a: 29 passed``. Both runs wrote their figures to ``runs/signoff.csv``.
+
+=====================================  ===================================  ======================
+Figure                                 Workload (a)                         Workload (b)
+=====================================  ===================================  ======================
+activity                               ``workload``, 520,135 to 920,135 ns  ``shift``, 115 to
+                                                                            51,285 ns
+power, typical corner                  86.68 mW                             57.63 mW
+clock, sequential, macros              29.29, 34.24, 20.14 mW               10.25, 22.66, 1.85 mW
+VDD drop                               0.79% (9.51 mV)                      0.36% (4.37 mV)
+VSS drop                               0.68% (8.17 mV)                      0.30% (3.56 mV)
+VDD drop at 1.25 x power               0.99%                                0.46%
+setpoint delivery, ADC to PWM          111 and 84 cycles (margin 28)        same bench
+mutants (all, control)                 86.7% and 85%, 7 survivors           same
+coverage (lines, branches)             95.9% and 92.3%                      same
+gate-level runs                        16 of 16                             16 of 16
+setup, hold                            +0.212 ns, +0.063 ns                 same
+=====================================  ===================================  ======================
+
+The shift power rose from 56.62 mW with 1,240 rounds to 57.63 mW, since the window now covers a
+full load of the longest chain (115 to 51,285 ns, against 49,725 ns before); the VDD drop went
+from 4.31 to 4.37 mV and the VSS drop from 3.52 to 3.56 mV. The surviving mutants are the seven
+listed in ``rtl_mends_1_1.rst``: four in ``lmc_planner`` that the top-level runs never reach, and
+``low_previous``, ``speed_ram.read_data`` and ``work_d``.
+
+Own checks in the same run: ``make check-layout`` 0 failed (skew 0.65 ns slow and 0.38 ns fast,
+insertion 3.28 ns, hold buffers 2.57%, chains 1,271 to 1,279 flops, ``adc_sclk`` 8.02 ns and
+``enc_sclk`` 8.06 ns), its self-test failed on every bad input; ``make check-netlist`` ``NETSIM PASS
+all`` (6 of 6), its self-test caught 8 of 8 bad cases; ``make views`` and its self-test passed.
+
+CI on a clean clone of b231726 with an empty ``HOME``, beside the run of workload (a): 7 passed,
+0 failed, 21 minutes (the ranking self-test now ranks at 1,279 and still tells the pattern ranked
+at 1,000 from the committed one).
+
 Open
 ----
 
-* The locked top-level cases (``tests/cases/workload_*.hex``, ``edge_*.hex``) hold the compares
-  of the release 1.0.2 model, so ``bench``, ``gatesim``, coverage, mutants and three goals stay
-  in ``signoff/pending``. Against cases remade by ``model/make_cases.py`` they pass
-  (``rtl_mends_1_1.rst``). The locked files need to be made again from that generator.
-* ``runs/signoff.csv`` holds the figures that the two runs wrote (17 for (b), 16 for (a)). The
-  figures of the ``workload`` run (setpoint and ADC-to-PWM cycles, its window) and the power of
-  workload (a) are not among them, for the reason above.
+* The hand-off run ran in the working checkout on stages built at ef9d71f, not in a fresh clone
+  from empty folders. A fresh clone of 10003d6 built the same files byte for byte (above), and the
+  flow inputs have not changed since.
+* Seven mutants survive (``rtl_mends_1_1.rst``); the four in ``lmc_planner`` are reached only by
+  its unit bench, which sign-off's mutants do not run.
+* The hold margin is small: +0.063 ns at the fast corner in capture and shift.
+* The flow times with the kit's Liberty 0.1.4 and sign-off with the platform's 0.1.3.
+* The stricter antenna deck of the kit's notes was not run on this GDS.
+* Workload (a)'s path keeps four short segments ahead of the long ones as its margin; if FEED,
+  ACCEL or the carrier count change, the motion would depend on when the points land.

@@ -43,8 +43,8 @@ low. On netlists written from the scan stage:
 ==============================  ==============================  ===================
 Run, ``host_rst_n`` held low    754c8a8                         mended RTL
 ==============================  ==============================  ===================
-scan                            fails at edge 4,962 (``pwm[7]``  passes, 9,903 flops
-                                is 0)
+scan                            fails at edge 4,962             passes, 9,903 flops
+                                (``pwm[7]`` is 0)
 capture                         570 of 9,902 bits differ (540   0 of 9,903 differ
                                 on chain 7)
 ==============================  ==============================  ===================
@@ -103,12 +103,13 @@ equal weights 2                        38.3 million                2.73
 Top-level cases
 ---------------
 
-The top-level cases under ``tests/cases`` come from the lock and hold the compares of the release
-1.0.2 model. With the new profile and setpoints, ``model/make_cases.py`` gives other rows, and
-the ``workload`` and ``planner_edge`` runs fail on their compares, with coverage and mutants,
-which need the workload run. Those four items stand in ``signoff/pending``.
-``scripts/remade_cases.sh`` runs the same checks in a copy of the tree with the cases remade by
-the model of 2f18dce:
+At the time of these runs the top-level cases under ``tests/cases`` came from the lock and held
+the compares of the release 1.0.2 model. With the new profile and setpoints,
+``model/make_cases.py`` gave other rows, and the ``workload`` and ``planner_edge`` runs failed on
+their compares, with coverage and mutants, which need the workload run. A script of that time,
+``scripts/remade_cases.sh``, ran the same checks in a copy of the tree with the cases remade by
+the model of 2f18dce. Since b231726 the committed cases are that generator's output and the
+script is gone (``release_1_1.rst``, last section).
 
 ===================  ===============================
 File                 rows that differ when remade

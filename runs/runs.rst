@@ -61,6 +61,9 @@ closing_eco_1_1         ef9d71f    close stage on the     +0.253     0          
 release_1_1             ef9d71f    sign-off run (b),      +0.212     0          +0.063     0         pass   1.34
 (release layout, two               every check; OPEN on
 builds equal)                      pending items only
+release_1_1 (hand-off   b231726    make signoff, (a) and  +0.212     0          +0.063     0         pass   1.34
+run, committed cases,              (b) every check, on
+layout of ef9d71f)                 ef9d71f: SIGNOFF PASS
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,

@@ -9,28 +9,27 @@ center-aligned PWM outputs. The chip is one flat level, `lydney_mc`: a 72-pad ri
 `lmc_core` and six SRAM macros, built from SystemVerilog RTL with our own Yosys and OpenROAD Tcl
 flow.
 
-**Release 1.1 is laid out and passes every sign-off check but those that run the locked top-level
-cases; it ends `SIGNOFF OPEN`, not `SIGNOFF PASS`, so it is not signed off.** It mends four defects of the release 1.0.2 RTL, each shown by a test
-that fails on 1.0.2 (`runs/rtl_mends_1_1.rst`): a `host_rst_n` that meets a `host_clk` edge could
-leave the host FIFO's write pointer pair inconsistent, `host_rst_n` cleared two scan registers in
-test mode, the forward pass broke the jerk limit and could stop for 254 ticks after a clamp, and
-weights below 1.0 lost the setpoint (every axis 0 at a weight of 2 LSB). The set is now valid 111
-cycles after the tick. Workload (b) is now the scan shift of the heaviest-ranked pattern,
-`toggle_01`.
+**Release 1.1 is signed off: `make signoff` at b231726 ended `SIGNOFF PASS` for both workloads,
+every check run, on the release layout of ef9d71f, with `signoff/pending` empty.** It mends four
+defects of the release 1.0.2 RTL, each shown by a test that fails on 1.0.2
+(`runs/rtl_mends_1_1.rst`): a `host_rst_n` that meets a `host_clk` edge could leave the host
+FIFO's write pointer pair inconsistent, `host_rst_n` cleared two scan registers in test mode, the
+forward pass broke the jerk limit and could stop for 254 ticks after a clamp, and weights below
+1.0 lost the setpoint (every axis 0 at a weight of 2 LSB). The set is now valid 111 cycles after
+the tick. Workload (a) is the testbench run `workload`, whose path makes full-buffer backward
+passes; workload (b) is the scan shift of the heaviest-ranked pattern, `toggle_01`, ranked at
+1,279 flops, the longest chain.
 
 The release layout (ef9d71f, `runs/release_1_1.rst`) was built in the working checkout and from
 empty folders in a fresh clone, with the same GDS to the byte. It is a new run from synthesis, not an ECO
 of the 1.0.2 database, so no ECO script or metal patch of 1.0.2 is kept. A `close` stage on the routed
 database removed the two delay cells that made the first layout miss setup and buffered the SRAM
-inputs whose slew was near its limit (`runs/closing_eco_1_1.rst`). Sign-off of workload (b) ran
-every check: 24 passed, DRC, LVS, `rtl`, equivalence, crossings, electrical and slack among them,
-with setup +0.212 ns, hold +0.063 ns, 56.62 mW and a VDD drop of 0.36%. Open stay only `bench`,
-`gatesim`, coverage, mutants and three goals, all in `signoff/pending`: the committed top-level
-cases come from the sign-off lock and hold the compares of the 1.0.2 model, which the mended
-forward pass and weight scaling no longer give. Against cases remade by `model/make_cases.py`
-they pass, and workload (a), on a path that again makes full-buffer backward passes, drew
-86.68 mW with a VDD drop of 0.79%. Sign-off of workload (a) on the same layout also ran every check
-and ended `SIGNOFF OPEN` with 22 passed, its power and drop open for the same reason.
+inputs whose slew was near its limit (`runs/closing_eco_1_1.rst`). The hand-off run
+(`SIGNOFF_ARGS=--record make signoff`, 3 hours, in the checkout whose stages were built at
+ef9d71f) passed 29 checks on each workload, DRC, LVS, `rtl`, equivalence, crossings, electrical,
+slack, bench, gate-level runs, coverage, mutants and goals among them: setup +0.212 ns, hold
++0.063 ns; workload (a) 86.68 mW with a VDD drop of 0.79%, workload (b) 57.63 mW with 0.36%. The
+project's own checks beside it ended `signoff: 0 steps failed`.
 
 **Earlier releases.** Release 1.0.2 (layout of 28bb8b0) was built twice byte for byte
 (`runs/repeatable_build.rst`) and never given its release run. Release 1.0.1 (ca576a3) ended
@@ -46,17 +45,17 @@ planned bands are in `runs/placed_units.png`.
 
 ## Targets and results
 
-Figures are from the release 1.1 layout (`runs/release_1_1.rst`): sign-off figures from its run of
-workload (b) with every check, own checks from `make check-layout` and `make check-netlist` on the
-same build. Sign-off timing is with extracted parasitics, maximum RC at the slow corner and
+Figures are from the release 1.1 layout (`runs/release_1_1.rst`, section "Sign-off on the
+committed cases"): sign-off figures from the hand-off run of both workloads at b231726, own
+checks from `make check-layout` and `make check-netlist` in the same run. Sign-off timing is with extracted parasitics, maximum RC at the slow corner and
 minimum RC at the fast one, and 5% OCV.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Core clock, setup | 10 ns | +0.212 ns (func, capture, bist, slow corner) | sign-off `slack` | met |
 | Hold | 0 ns | +0.063 ns at the fast corner (capture) | sign-off `slack` | met |
-| Setpoint delivery | 128 cycles | 111 cycles, in the run against remade cases | bench `test=workload`, sign-off `goals` | open: the committed cases are 1.0.2's |
-| ADC-to-PWM latency at one lane | 112 cycles | 84 cycles, in the run against remade cases | sign-off `goals` | open: as above |
+| Setpoint delivery | 128 cycles | 111 cycles | bench `test=workload`, sign-off `goals` | met |
+| ADC-to-PWM latency at one lane | 112 cycles | 84 cycles (margin 28) | sign-off `goals` | met |
 | Servo lanes | 1 to 3 | 1 | `rtl/lmc_pkg.sv` | met |
 | BIST | done, no fail | `bist_done` at edge 10,250 | bench `test=bist` | met |
 | Cells | 64,000 | 59,536, buffers and ties aside (61,553 after synthesis) | sign-off `size` | met |
@@ -69,17 +68,23 @@ minimum RC at the fast one, and 5% OCV.
 | Serial clocks pad to pad | 12 ns | 8.02 ns (`adc_sclk`), 8.06 ns (`enc_sclk`) | `make check-layout` | met |
 | Clock slew, port skew | 150 ps at typical, 0.5 ns | 93 ps, port skew 0.313 ns at worst | sign-off `clocks` | met |
 | Slew, load and fanout | Liberty and SDC | passed, 37 items | sign-off `electrical` | met |
-| Static IR drop, workload (a) | 1.6% | VDD 0.79% (9.51 mV), VSS 0.68% (8.17 mV), 86.68 mW, against remade cases | `scripts/remade_cases.sh` with `CHECKS=power,ir` | open: committed cases |
-| Static IR drop, workload (b) | 1.6% | VDD 0.36% (4.31 mV), VSS 0.29% (3.52 mV); 56.62 mW, scan shift of `toggle_01` | sign-off `-D workload=b`: `ir`, `power` | met |
+| Static IR drop, workload (a) | 1.6% | VDD 0.79% (9.51 mV), VSS 0.68% (8.17 mV); 86.68 mW, testbench run `workload` | sign-off: `ir`, `power` | met |
+| Static IR drop, workload (b) | 1.6% | VDD 0.36% (4.37 mV), VSS 0.30% (3.56 mV); 57.63 mW, scan shift of `toggle_01`, 1,279 rounds | sign-off `-D workload=b`: `ir`, `power` | met |
 | Equivalence, structure | proved, none unlisted | passed | sign-off `equiv`, `structure` | met |
 | Crossings | every crossing listed | passed, 16 items | sign-off `crossings` | met |
 | Routing, antennas, grid | no violation | passed | sign-off `routing`, `antenna`, `grid` | met |
 | RTL lint, DRC, LVS | clean, match | passed (DRC 3 items, LVS 24) | sign-off `rtl`, `drc`, `lvs` | met |
 | Reset domains of `host_rst_n` | no register decides a link reset by itself | passed | `make check-reset-domains` | met |
-| Mutants, coverage | 85% and 70%; 90% | passed against remade cases, 7 survivors (`runs/rtl_mends_1_1.rst`) | sign-off `mutants`, `coverage` | open: committed cases |
-| Gate simulation | passes | 12 of 16 runs; the `workload` and `planner_edge` runs fail on the 1.0.2 compares | sign-off `gatesim` | open |
+| Mutants, coverage | 85% and 70%; 90% | 86.7% and 85%, 7 survivors; lines 95.9%, branches 92.3% | sign-off `mutants`, `coverage` | met |
+| Gate simulation | passes | 16 of 16 runs on the synthesized and final netlists | sign-off `gatesim` | met |
 | Netlist scan, capture, BIST, reset | bit for bit, no unknown output | 6 of 6 runs passed on the final netlist, scan and capture also with `host_rst_n` held low (10,199 bits, 0 mismatches) | `make check-netlist` | met |
-| Record | within 2% of `runs/signoff.csv` | written by the runs of both workloads on this layout | sign-off `record` | report |
+| Record | within 2% of `runs/signoff.csv` | written by the hand-off runs of both workloads (23 figures each) | sign-off `record` | report |
+
+Open on this release (`runs/release_1_1.rst`, section "Open"): the hand-off run used stages built
+in the working checkout, which a fresh clone rebuilt byte for byte, rather than a fresh clone end
+to end; seven mutants survive, four of them in `lmc_planner` where only its unit bench reaches;
+the hold margin is +0.063 ns; the flow times with Liberty 0.1.4 and sign-off with 0.1.3; the
+kit's stricter antenna deck was not run.
 
 The run table is in `runs/runs.rst`, and each run that decided something has a record there.
 
@@ -114,7 +119,7 @@ It runs `signoff run signoff/lydney_mc.toml --only lock,design,bench,coverage,mu
 testbenches, the reset-domain check of `host_rst_n` (`make check-reset-domains`), the
 shift-pattern ranking self-test, the flow through placement (`make place`),
 the floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed
-database. It took 16 minutes on a clean clone of 7bd2feb with an empty `HOME` (7 passed, 0
+database. It took 21 minutes on a clean clone of b231726 with an empty `HOME` (7 passed, 0
 failed) beside a sign-off run. The unit testbenches include the forward-pass profile checks and the setpoint
 accuracy checks, on the reference models and on the RTL.
 
