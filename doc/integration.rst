@@ -429,7 +429,8 @@ b231726, in the checkout whose stages were built at ef9d71f, ran the sign-off co
 check and ``--record`` on both workloads, and both ended ``SIGNOFF PASS`` with 29 checks passed
 and ``signoff/pending`` empty; the project's own checks beside them ended ``signoff: 0 steps
 failed``. Workload (a) is the testbench run ``workload`` on the committed top-level cases, and
-workload (b) the ``shift`` run of ``toggle_01`` at 1,279 rounds. Timing is with extracted
+workload (b) the ``shift`` run of ``toggle_01`` at 1,279 rounds. Run again with ``--release`` on
+the same build, each workload ended ``SIGNOFF PASS`` with 30 checks, ``record`` among them. Timing is with extracted
 parasitics and 5% OCV, at the slow corner with maximum RC and at the fast corner with minimum RC.
 
 =============================  ===================  ============================================================  ======

@@ -347,6 +347,56 @@ CI on a clean clone of b231726 with an empty ``HOME``, beside the run of workloa
 0 failed, 21 minutes (the ranking self-test now ranks at 1,279 and still tells the pattern ranked
 at 1,000 from the committed one).
 
+Release runs
+~~~~~~~~~~~~
+
+With the hand-off run's ``runs/signoff.csv`` in the tree, as committed in f56e609 (whose other
+changes are documents), the sign-off command ran once more on each workload with
+``--release`` (the release bars: nothing may be open, and ``record`` compares the figures with
+``runs/signoff.csv``), each with its own ``--out``, on the same build: (a) from 04:02 to 04:56
+UTC, (b) from 04:52 to 05:42 UTC, beside (a)'s LVS. At a release over 10,000 cells the DRC runs
+the kit's main rules and leaves out the extra ones, which the hand-off runs had also passed.
+Workload (a)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  bench        12 of 12 items passed, 56 s
+   PASS  antenna      1 of 1 items passed, 156 s
+   PASS  placement    3 of 3 items passed, 184 s
+   PASS  equiv        6 of 6 items passed, 238 s
+   PASS  coverage     3 of 3 items passed, 260 s
+   PASS  grid         11 of 11 items passed, 304 s
+   PASS  macros       11 of 11 items passed, 326 s
+   PASS  parasitics   3 of 3 items passed, 422 s
+   PASS  electrical   37 of 37 items passed, 425 s
+   PASS  corners      18 of 18 items passed, 431 s
+   PASS  slack        78 of 78 items passed, 432 s
+   PASS  clocks       38 of 38 items passed, 965 s
+   PASS  exceptions   3 of 3 items passed, 1005 s
+   PASS  sdc          43 of 43 items passed, 1011 s
+   PASS  constrained  33 of 33 items passed, 1022 s
+   PASS  gatesim      16 of 16 items passed, 1065 s
+   PASS  routing      6 of 6 items passed, 1103 s
+   PASS  power        4 of 4 items passed, 1125 s
+   PASS  crossings    16 of 16 items passed, 1282 s
+   PASS  ir           2 of 2 items passed, 1330 s
+   PASS  rtl          6 of 6 items passed, 1695 s
+   PASS  mutants      2 of 2 items passed, 1829 s
+   PASS  drc          3 of 3 items passed, 2747 s
+   PASS  lvs          24 of 24 items passed, 3218 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS lydney_mc-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Workload (b) passed the same 30 checks (``record`` 25 of 25, DRC 2,783 s, LVS 3,102 s) and ended
+``SIGNOFF PASS lydney_mc-b: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
 Open
 ----
 

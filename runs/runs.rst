@@ -64,6 +64,9 @@ builds equal)                      pending items only
 release_1_1 (hand-off   b231726    make signoff, (a) and  +0.212     0          +0.063     0         pass   1.34
 run, committed cases,              (b) every check, on
 layout of ef9d71f)                 ef9d71f: SIGNOFF PASS
+release_1_1 (release    f56e609    signoff run --release  +0.212     0          +0.063     0         pass   1.34
+runs)                              (a) and (b): SIGNOFF
+                                   PASS, record 25/25
 ======================  =========  =====================  =========  =========  =========  ========  =====  ==========
 
 Records: ``first_placement.rst``, ``timing_driven_placement.rst``, ``bands_one_lane.rst``,

@@ -29,7 +29,8 @@ inputs whose slew was near its limit (`runs/closing_eco_1_1.rst`). The hand-off 
 ef9d71f) passed 29 checks on each workload, DRC, LVS, `rtl`, equivalence, crossings, electrical,
 slack, bench, gate-level runs, coverage, mutants and goals among them: setup +0.212 ns, hold
 +0.063 ns; workload (a) 86.68 mW with a VDD drop of 0.79%, workload (b) 57.63 mW with 0.36%. The
-project's own checks beside it ended `signoff: 0 steps failed`.
+project's own checks beside it ended `signoff: 0 steps failed`. Run again with `--release` on the
+same build, each workload ended `SIGNOFF PASS` with 30 checks, `record` among them.
 
 **Earlier releases.** Release 1.0.2 (layout of 28bb8b0) was built twice byte for byte
 (`runs/repeatable_build.rst`) and never given its release run. Release 1.0.1 (ca576a3) ended
