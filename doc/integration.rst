@@ -8,7 +8,7 @@ the IHP SG13G2 PDK, and needs nothing outside the checkout and the PDK. The desi
 :doc:`specification`, its ports and registers in :doc:`interface`, and the pad order, the scan
 chains and the scan test in :doc:`pinout`.
 
-The design is not signed off. The state of the latest full run is given at the end of these notes.
+Release 1.1 is signed off, and the state of each release is given at the end of these notes.
 
 Supplies and pads
 -----------------
